@@ -1,0 +1,149 @@
+.. =============================================================================
+.. design_review.rst : review findings of the HBU plan
+.. =============================================================================
+
+=================
+HBU design review
+=================
+
+The plan of the hydrogen-bond force unit was reviewed before any design work,
+against the requirements and by reading alone. Every finding was shown with a
+concrete failing case, and the plan was changed to fix it. A second review of
+the changed plan found the two cases R2-1 and R2-2. A serious finding would
+have broken the function or a target of the unit, and a minor one a figure, a
+check or a budget.
+
+
+1  Findings
+===========
+
+The findings, their fixes and the test or run that covers each are listed in
+the table below. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The nine macros are 133.76 um wide together, and a 10 um channel at
+       every pin edge brings the row to 223.76 um, in a core about 204 um
+       wide.
+     - serious
+     - Mirrored neighbours share a channel, which gives six channels and a row
+       of 194 um. Each accumulator keeps the channel at its own pins
+       (*HBU specification*, Section 12.2).
+     - legal macro placement and the floorplan check in CI
+   * - DR-2
+     - With a sender counter that resets to 8, a unit reset alone while its
+       west neighbour holds no credit and its queues hold 8 flits leaves the
+       neighbour without credits for good, and the row west of it stops. Its
+       own east counter restarts at 8 while the east neighbour still holds its
+       flits, so that buffer can overflow.
+     - serious
+     - The receiver issues the credits, and the sender's counter resets to 0
+       and saturates at 8. Every unit of a row takes the same reset, and the
+       losses of a reset of one unit alone are specified (*HBU
+       specification*, Section 3.4).
+     - ``+test=lone_reset``
+   * - DR-3
+     - The reset is registered once inside the unit. A flit offered in the
+       first cycle after ``rst_n`` rises meets a west port register still in
+       reset, and its credit never returns.
+     - serious
+     - No sender can offer a flit before the receiver has left reset and sent
+       its credits (DR-2).
+     - ``+test=first_flit``
+   * - DR-4
+     - CLEAR inside the synchronous reset writes nothing, because the reset
+       holds its address counter. Gate-level simulation from random SRAM
+       contents then gives wrong force flits in the first step, and a reset in
+       mid-DRAIN leaves old sums in the words not yet cleared.
+     - serious
+     - CLEAR runs for 256 cycles after the reset ends, and a start command
+       waits for it. The minimum reset length no longer depends on the memory
+       depth.
+     - ``+test=start_after_reset``, ``+test=drain_reset``, gate-level
+       simulation from a random start state
+   * - DR-5
+     - With one shared ingress queue at ``INTERVAL`` = 2, eight local writes in
+       COMPUTE ahead of a pass-through flit delay it by about 18 cycles against
+       a bound of 4, and the west link runs at half rate.
+     - serious
+     - Separate pass-through and local write queues of 8 entries each share the
+       8 credits.
+     - ``+test=local_writes``
+   * - DR-6
+     - The kit's SRAM models OR each write into the old word. A donor word
+       holding 0x0C and written with 0x0A reads back 0x0E, so accumulation,
+       clear and reload fail in every simulation that uses them.
+     - serious
+     - The project's own models of the three macros write plainly, and every
+       simulation uses them as the macros' models.
+     - ``+test=workload``, ``+test=reload``
+   * - DR-7
+     - The throughput figure ran from the accepted start command to the last
+       accumulator write, two events inside the unit that the testbench may
+       not read.
+     - minor
+     - Every figure is taken at the pins, and ``list_cycles`` ends at the
+       first force flit on ``east_flit``.
+     - ``FIGURE`` lines of ``+test=workload``, sign-off goals
+   * - DR-8
+     - A bound of 550 intervals accepts a list of 1,100 cycles where fewer are
+       required, and a list that stalls for 16 cycles still passes.
+     - minor
+     - The bound is 549.5 intervals, and a second goal holds the difference
+       between the 512-triplet and 256-triplet lists to 256 intervals.
+     - sign-off goals on ``+test=workload``
+   * - DR-9
+     - The SRAM macros have a typical view only and take a 10% derate, not 5%,
+       so read data arrives at 240 ps.
+     - minor
+     - The constraints derate the macros by 10%, and every SRAM path is
+       budgeted at 240 ps. The accumulate loop keeps about 500 ps for the add,
+       which parallel-prefix adders meet.
+     - ``signoff run --early`` in CI, sign-off timing
+   * - DR-10
+     - A 1.5:1 core with any margin gives a die of another ratio (208 x 140 um
+       is 1.486:1), and 136 um is not a whole number of 0.27 um rows.
+     - minor
+     - The die is exactly 1.5:1, and the core lies inside it on the row and
+       site grid.
+     - floorplan check in CI
+   * - DR-11
+     - The plan had the project measure clock skew and insertion delay,
+       which sign-off already reports for a flat block and for which no
+       target is set.
+     - minor
+     - Dropped from the plan.
+     - sign-off timing
+   * - R2-1
+     - A receiver that leaves reset before its sender sends its initial
+       credits while the sender's counter is still held at 0. They are lost,
+       and the link never starts.
+     - serious
+     - The reset releases of two neighbours differ by at most 8 cycles. The
+       receiver waits 16 cycles after its own reset before its 8 initial
+       credits, and the minimum reset length is 16 cycles.
+     - ``+test=reset_offsets``
+   * - R2-2
+     - After a reset of one unit alone, its west neighbour keeps the credits
+       it held and gains 8 initial credits on top, so it can send more flits
+       than the ingress has free entries.
+     - serious
+     - The ingress drops a flit that arrives while 8 entries are held, returns
+       no credit for it and counts it in the status flit. The loss is
+       specified (*HBU specification*, Section 3.4).
+     - ``+test=surplus_credits``
+
+``+test=reset_offsets`` also applies resets of minimum length at every cycle
+offset of a transfer, alone and together. The other cases where requests meet
+(*HBU interface*, Section 5) are covered by ``+test=edge`` (triplet outcomes
+and saturation), ``+test=hazards`` (repeated beads at every distance and
+across roles) and ``+test=arbitration`` (the east port shared by pass-through
+and drain).

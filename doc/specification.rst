@@ -1,0 +1,938 @@
+.. =============================================================================
+.. specification.rst : datasheet and plan of the HBU
+.. =============================================================================
+
+=================
+HBU specification
+=================
+
+
+1  Design
+=========
+
+The hydrogen-bond force unit (HBU) computes the three-body hydrogen-bond forces
+of one home box of a coarse-grained protein-folding molecular-dynamics
+accelerator. A home box holds up to 256 beads and up to 512 triplets of donor,
+hydrogen and acceptor. For each triplet the unit forms the two displacements,
+the angle term and the radial term, and adds a force on each of the three
+beads. At the end of a time step it returns one 128-bit force flit per bead and
+one status flit.
+
+The chip carries 48 units in four rows of 12. Each unit is one flat ASAP7 macro
+(level and top module ``hbu``) of about 50,000 placed cells and nine SRAM
+macros. The copies of a row abut west to east, and the west link of each unit
+meets the east link of its neighbour pin for pin.
+
+Data flows west to east. Flits enter on the west link. Position and
+configuration flits addressed to the unit are written into its memories, and
+every other flit passes east. In a step, the sequencer reads each triplet,
+gathers the three bead positions from three position copies and forms the
+displacements. The force pipeline computes the three forces, which three
+accumulator banks add up per bead. The drain then sums the three banks per
+bead and sends the force flits east on the link that carries the pass-through
+traffic.
+
+The unit is divided into the modules given in the table below. The cell counts
+are estimates at ``INTERVAL`` = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Module
+     - Function
+     - Cells
+   * - ``hbu_link_in``
+     - west port register, decode, pass-through and local write queues,
+       credit return
+     - 4,500 with ``hbu_link_out``
+   * - ``hbu_link_out``
+     - east arbiter, east credit counter, east port register
+     -
+   * - ``hbu_sequencer``
+     - topology banks, triplet issue, position copies, gather, minimum image,
+       range check
+     - 3,500
+   * - ``hbu_force``
+     - squared distances, dot product, reciprocal square root, angle term,
+       radial table, gradients
+     - 30,000
+   * - ``hbu_accumulator``
+     - one role bank with its read-modify-write loop and forwarding, three
+       instances
+     - 5,000 for three
+   * - ``hbu_drain``
+     - three-bank sum, force and status flits
+     - 2,500
+   * - ``hbu_control``
+     - phase control and configuration registers
+     - 4,500
+   * - ``hbu_sram_256x32``, ``hbu_sram_256x64``, ``hbu_sram_256x128``,
+       ``hbu_clock_gate``
+     - wrappers of the SRAM macros and of the clock gate cell
+     -
+
+The ports, the link protocol and every transfer seen at the pins are specified
+in *HBU interface*.
+
+
+2  Clocks and modes
+===================
+
+The unit has one clock, ``clk``, and it is the only functional clock, because
+configuration arrives in band on the link. The two modes are given in the
+table below.
+
+=======================  ==========================  ==========================
+Item                     ``func``                    ``shift``
+=======================  ==========================  ==========================
+clock period             941 ps (1.0625 GHz)         10 ns (100 MHz)
+``scan_en``              0, by case analysis         1, by case analysis
+setup uncertainty        28 ps                       28 ps
+hold uncertainty         8 ps                        8 ps
+derate, cells and nets   5% early and late           5% early and late
+derate, SRAM macros      10% early and late          10% early and late
+=======================  ==========================  ==========================
+
+Scan capture uses the functional clock with ``scan_en`` at 0 and is timed in
+mode ``func``. The SRAM macros have a typical view only, which is why they take
+the larger derate. Timing is analysed at three corners: SS (0.63 V, 100 C),
+TT and FF. Setup is closed at SS, and hold is met at SS, TT and FF.
+
+Every register bank has a clock gate (the ``ICGx1_ASAP7_75t_R`` cell behind
+``hbu_clock_gate``), whose test enable is ``scan_en``. While the internal reset
+is asserted, every gate enable is forced true, because a synchronous reset acts
+only on a running clock.
+
+The link ports have an input or output delay of 376 ps (*HBU interface*,
+Section 1). An input path from a west link pin to its port register therefore
+has 941 - 376 - 28 = 537 ps for buffers and setup, and an output path has the
+same for the clock-to-output delay of the port register and its buffers. These
+paths hold only buffers, and the budget is ample. Every other port has 50% of
+the period.
+
+
+3  Reset
+========
+
+3.1  Reset register and clock gates
+-----------------------------------
+
+``rst_n`` is synchronous and active low. It is registered once (register
+``reset_q``), and the registered value drives the active-high internal reset to
+every register of the unit. While the internal reset is asserted, the clock
+gates are forced open, and the first gated edge clears the registers behind
+them. A unit in reset takes no flit, counts no credit, returns no credit and
+sends no flit, and its east credit counter is 0.
+
+When the internal reset ends, two things start together. The unit runs CLEAR
+(Section 4), which writes zero into every accumulator word, and it waits 16
+cycles before it returns its 8 initial credits on ``west_credit``. The reset
+does not clear the position, topology and table memories, but it loses the
+local writes that were queued. These memories must therefore be loaded again
+before the next step.
+
+3.2  Minimum reset length
+-------------------------
+
+The low pulse on ``rst_n`` must last at least 16 cycles. Every unit of a row
+must receive the same reset, because the state of a link spans both of its
+ends, and the reset releases of two neighbours may differ by at most 8 cycles.
+Because both pulses have the minimum length, the unit whose reset starts
+later still enters reset at least that length less 8 cycles before the other
+leaves it. The pulse must be long enough that a flit or credit that one end of
+a link sent just before its own reset reaches the other end while that end is
+still in reset. The terms of that sum are listed in the table below.
+
+=====================================================================  ======
+Term                                                                   Cycles
+=====================================================================  ======
+largest difference between the reset releases of two neighbours        8
+reset register (``reset_q``)                                           1
+clock gates and the first clearing edge                                1
+link flight of the last flit or credit                                 1
+port register at the receiving end                                     1
+total                                                                  12
+=====================================================================  ======
+
+A unit alone would need only the reset register and the clock gates. The row
+needs 12 cycles, and the specification sets 16, which leaves 4 cycles of
+margin.
+
+3.3  Credit wait
+----------------
+
+A credit that reaches a sender while the sender is still in reset is lost, and
+a link that loses an initial credit runs short of credits until the next reset.
+The receiver therefore waits 16 cycles after its own reset ends before it
+returns its 8 initial credits, one per cycle. The sender's reset can end up to
+8 cycles after the receiver's, and its credit counter counts from the edge
+after that. The sender samples a credit one cycle after it is driven, so a wait
+of 8 cycles would just suffice, and 16 cycles leave a margin of 8. The wait
+costs nothing in a step, because CLEAR takes longer.
+
+3.4  Reset of one unit alone
+----------------------------
+
+A reset of one unit while its neighbours keep running is allowed, but it loses
+traffic and can leave the row short of credits. The reset of a unit U alone has
+the following effects.
+
+* The flits that U holds in its port registers and queues are lost, together
+  with its step in progress, its pending start and its registers.
+* The flits in flight on its two links are lost. These are the flits that the
+  west neighbour sends while U is in reset, and the credits that the east
+  neighbour returns while U is in reset.
+* The west neighbour keeps the credits that it held, and it receives U's 8
+  initial credits after the wait, up to its limit of 8. It can then hold more
+  credits than U has free entries. U's ingress drops a flit that arrives while
+  8 entries are held, returns no credit for it and counts it (*HBU interface*,
+  Section 3.3). Each drop removes one surplus credit. At most 8 flits are
+  therefore dropped after one such reset, and the west link then runs normally.
+* U's east credit counter restarts at 0 and gains only the credits that the
+  east neighbour returns for flits sent before the reset. The east link is
+  left with fewer than 8 credits until the row is reset. With no credit left,
+  U sends nothing east, its pass-through queue fills, and the traffic west of U
+  stops.
+
+No flit is duplicated and no buffer overflows. After such a reset, the row
+must be reset to restore full service.
+
+
+4  Phases
+=========
+
+After reset the unit runs CLEAR once. Each time step then runs through IDLE,
+COMPUTE and DRAIN, as given in the table below. The link passes traffic in
+every phase, and local writes are taken in every phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Phase
+     - Work
+   * - CLEAR
+     - Starts when the internal reset ends. Writes zero into word 0 to 255 of
+       the three accumulator banks in parallel, one word per cycle, for 256
+       cycles. Then IDLE.
+   * - IDLE
+     - Waits for a start command. Position, topology, table and register
+       writes are taken (LOAD). A start command, or a start held pending,
+       begins COMPUTE.
+   * - COMPUTE
+     - Samples TRIPLET_COUNT, BEAD_COUNT, TABLE_SMIN and TABLE_SHIFT and
+       clears the counts and the energy sum of the step. Issues triplets 0 to
+       TRIPLET_COUNT - 1, one every ``INTERVAL`` cycles, and waits until the
+       last accumulator write is done. Then DRAIN.
+   * - DRAIN
+     - Sums the three banks for each word and clears them (Section 9), sends
+       the force flits and then the status flit. Then IDLE.
+
+A start command is a write of 1 into bit 0 of CONTROL. A start command that
+arrives in CLEAR, COMPUTE or DRAIN sets a pending flag. The flag is one deep,
+and a second start merges with it. The pending start begins the next step as
+soon as the unit is back in IDLE. Loading may overlap CLEAR, because CLEAR
+writes only the accumulator banks.
+
+
+5  Flit formats
+===============
+
+A flit is 128 bits wide. Its header is given in the table below.
+
+===========  ================================================================
+Bits         Field
+===========  ================================================================
+[127:126]    kind: 0 position, 1 configuration, 2 force, 3 status
+[125:120]    unit: destination of kinds 0 and 1, source of kinds 2 and 3
+[119:0]      payload
+===========  ================================================================
+
+A flit of kind 0 or 1 whose unit field equals ``unit_id`` is taken by the unit,
+and every other flit passes east. The payloads of the first three kinds are
+given in the table below. Bits not listed are ignored on input and zero on
+output. The status flit is given in *HBU interface*, Section 6.
+
+=============  ===========  ====================================================
+Kind           Bits         Field
+=============  ===========  ====================================================
+position       [119:112]    bead index
+position       [20:0]       x, 21-bit unsigned
+position       [41:21]      y, 21-bit unsigned
+position       [62:42]      z, 21-bit unsigned
+configuration  [119:104]    word address
+configuration  [63:0]       data
+force          [39:0]       x force sum, 40-bit two's complement
+force          [79:40]      y force sum, 40-bit two's complement
+force          [119:80]     z force sum, 40-bit two's complement
+=============  ===========  ====================================================
+
+A force flit carries the unit's own ``unit_id``. The force flits of a step
+cover beads 0 to BEAD_COUNT - 1 in ascending order. Coordinates are in length
+units, and forces in units of 2^-8 energy units per length unit.
+
+
+6  Configuration registers
+==========================
+
+A configuration flit writes 64 data bits at a 16-bit word address. The address
+map is given in the table below. Nothing can be read back, and the unit
+reports its results in force and status flits only.
+
+===============  ===============  ===========================================
+Address          Target           Data
+===============  ===============  ===========================================
+0x0000-0x00FF    ``u_topo0``      topology word of triplet *a*
+0x0100-0x01FF    ``u_topo1``      topology word of triplet 256 + *a*
+0x0200-0x02FF    ``u_table``      table word of class *a* / 32, interval
+                                  *a* mod 32
+0x0400           CONTROL          [0] start command, write only
+0x0401           TRIPLET_COUNT    [9:0] triplets of the step
+0x0402           BEAD_COUNT       [8:0] beads of the home box
+0x0403           TABLE_SMIN       [31:0] squared distance of interval 0
+0x0404           TABLE_SHIFT      [4:0] log2 of the interval width
+other            none             ignored
+===============  ===============  ===========================================
+
+Here *a* is the address less the base of its range, which is also the word
+address inside the memory. Counts above their limits are clamped (*HBU
+interface*, Section 5). The four registers reset to 0, and a step
+uses the values that they hold when it enters COMPUTE. The topology word and
+the table word are laid out as in the table below.
+
+=========  ========  =========================================================
+Word       Bits      Field
+=========  ========  =========================================================
+topology   [7:0]     donor bead
+topology   [15:8]    hydrogen bead
+topology   [23:16]   acceptor bead
+topology   [26:24]   class
+topology   [27]      skip flag: the triplet adds nothing and counts as skipped
+topology   [31:28]   stored, no effect
+table      [15:0]    E0, energy at the start of the interval, signed
+table      [31:16]   E1, energy slope over the interval, signed
+table      [47:32]   D0, derivative at the start of the interval, signed
+table      [63:48]   D1, derivative slope over the interval, signed
+=========  ========  =========================================================
+
+The energy fields are in energy units and the derivative fields in the units
+of the gradient (Section 7.2).
+
+
+7  Force pipeline
+=================
+
+7.1  Triplet outcome
+--------------------
+
+For triplet *t*, the sequencer reads the topology word from ``u_topo0`` (*t*
+below 256) or ``u_topo1``, then the donor position D from ``u_pos0``, the
+hydrogen position H from ``u_pos1`` and the acceptor position A from
+``u_pos2``. The displacements d1 = H - D and d2 = A - H are taken per
+component modulo 2^21, which gives the minimum image, and are range-checked
+into signed 16 bits. Every triplet ends with exactly one outcome, chosen by the
+priority given in the table below.
+
+========  ===============  ==================================================
+Priority  Outcome          Condition
+========  ===============  ==================================================
+1         skipped          skip flag set
+2         out of range     a component of d1 or d2 outside -32,768 to 32,767
+3         zero distance    s1 = 0 or s2 = 0
+4         beyond cutoff    table interval 32 or more
+5         computed         none of the above
+========  ===============  ==================================================
+
+A triplet whose outcome is not computed adds zero forces and zero energy, but
+it still takes its issue slot and its three read-modify-writes. Each outcome is
+counted in the status flit.
+
+7.2  Number formats
+-------------------
+
+The arithmetic is defined bit for bit by the reference model
+(``model/hbu_force.py``), and the RTL matches it exactly. Every rounding is
+half up: add 2^(n-1), then shift right arithmetically by *n*. A tie therefore
+rounds toward plus infinity. The formats of every quantity are listed in the
+table below. Fraction bits give the binary point, and a saturation bound of
+s16, for example, means -32,768 to 32,767.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 7 8 9 14 20
+
+   * - Quantity
+     - Symbol
+     - Bits
+     - Sign
+     - Fraction bits
+     - Rounding
+     - Bound
+   * - coordinate
+     - x, y, z
+     - 21
+     - unsigned
+     - 0
+     - none
+     - wraps modulo 2^21
+   * - displacement
+     - d1, d2
+     - 16
+     - signed
+     - 0
+     - none
+     - range check (7.1)
+   * - squared distance
+     - s1, s2
+     - 32
+     - unsigned
+     - 0
+     - exact
+     - none needed
+   * - normalized square, upper bits
+     - mh
+     - 18
+     - unsigned
+     - 16
+     - truncated
+     - none needed
+   * - reciprocal square root
+     - y1, y2
+     - 17
+     - unsigned
+     - 16
+     - half up
+     - u17
+   * - Newton terms
+     - t, p
+     - 18
+     - unsigned
+     - 16
+     - half up
+     - u18
+   * - Newton term
+     - q
+     - 18
+     - unsigned
+     - 16
+     - none
+     - clamped at 0
+   * - unit vector
+     - u1, u2
+     - 16
+     - signed
+     - 14
+     - half up
+     - s16
+   * - cosine and powers
+     - c, c2, c3, c4
+     - 16
+     - signed
+     - 14
+     - half up
+     - s16
+   * - scaled unit vector
+     - c u1, c u2
+     - 16
+     - signed
+     - 14
+     - half up
+     - s16
+   * - angular direction
+     - v1, v2
+     - 16
+     - signed
+     - 14
+     - none
+     - s16
+   * - table fraction
+     - f
+     - 16
+     - unsigned
+     - 16
+     - truncated
+     - none needed
+   * - table fields
+     - E0, E1, D0, D1
+     - 16
+     - signed
+     - 0
+     - none
+     - s16
+   * - radial term and derivative
+     - R, Rd
+     - 16
+     - signed
+     - 0
+     - half up
+     - s16
+   * - angle factor
+     - W, W1, W2
+     - 18
+     - signed
+     - 0
+     - half up
+     - s18
+   * - radial factor
+     - B
+     - 16
+     - signed
+     - 0
+     - half up
+     - s16
+   * - gradient
+     - g1, g2
+     - 28
+     - signed
+     - 8
+     - half up
+     - s28
+   * - force
+     - F_D, F_H, F_A
+     - 29
+     - signed
+     - 8
+     - exact
+     - none needed
+   * - energy of a triplet
+     - E
+     - 16
+     - signed
+     - 0
+     - half up
+     - s16
+   * - accumulator, force sum
+     - per component
+     - 40
+     - signed
+     - 8
+     - exact
+     - wraps modulo 2^40
+   * - energy sum
+     - E_sum
+     - 40
+     - signed
+     - 0
+     - exact
+     - wraps modulo 2^40
+
+A few steps are not rounded products. The upper bits of the normalized square
+and the table fraction are truncated, and the angular directions and forces
+are exact differences. The two parts of g2 are added at full precision and
+saturated once. The 28-bit bound of the gradients is never reached, because
+their magnitude is at most 2^26 + 2^16, but it is kept so that the arithmetic
+is written as the model writes it. A force sum cannot wrap within one step,
+because 512 forces, each below 2^28 in magnitude, stay below 2^37, and the
+drain's sum of three banks stays below 2^39.
+
+These formats follow the usual fixed-point practice of scaling each product
+back to a fixed format, rounding and saturating it, as in the forum thread
+*fixed-point tips*, the post on multiply with scaling and saturation. The
+reciprocal square root starts from a table and is refined, in place of a
+divider, as the same post suggests with its 1/x look-up table.
+
+7.3  Order of operations
+------------------------
+
+The equations below give the exact order. Here rnd(x, n) rounds half up by *n*
+bits, sats(x, b) and satu(x, b) saturate to *b* bits signed and unsigned,
+wrap21 keeps the value modulo 2^21 as signed, and a dot is the sum of the three
+exact component products. Vector equations hold per component.
+
+.. code-block:: text
+
+   rnd(x, n)   = floor((x + 2^(n-1)) / 2^n)
+   sats(x, b)  = min(max(x, -2^(b-1)), 2^(b-1) - 1)
+   satu(x, b)  = min(max(x, 0), 2^b - 1)
+
+   d1  = wrap21(H - D)
+   d2  = wrap21(A - H)
+   s1  = d1 . d1
+   s2  = d2 . d2
+
+   o   = max(0, s2 - TABLE_SMIN)
+   i   = o >> TABLE_SHIFT
+   f   = ((o - (i << TABLE_SHIFT)) << 16) >> TABLE_SHIFT
+   (E0, E1, D0, D1) = u_table[class * 32 + i]
+
+   for (s, y, k) in (s1, y1, k1) and (s2, y2, k2):
+       k   = least count with s * 4^k >= 2^30
+       m   = s * 4^k
+       mh  = m >> 14
+       y   = SEED[m >> 26]
+       repeat twice:
+           t = satu(rnd(y * y, 16), 18)
+           p = satu(rnd(mh * t, 16), 18)
+           q = max(0, 3 * 2^16 - p)
+           y = satu(rnd(y * q, 17), 17)
+
+   u1  = sats(rnd(d1 * y1, 17 - k1), 16)
+   u2  = sats(rnd(d2 * y2, 17 - k2), 16)
+   c   = sats(rnd(u1 . u2, 14), 16)
+   c2  = sats(rnd(c * c, 14), 16)
+   c3  = sats(rnd(c2 * c, 14), 16)
+   c4  = sats(rnd(c2 * c2, 14), 16)
+
+   R   = sats(E0 + rnd(E1 * f, 16), 16)
+   Rd  = sats(D0 + rnd(D1 * f, 16), 16)
+
+   W   = sats(rnd(R * c3, 12), 18)
+   W1  = sats(rnd(W * y1, 16), 18)
+   W2  = sats(rnd(W * y2, 16), 18)
+   v1  = sats(u2 - sats(rnd(c * u1, 14), 16), 16)
+   v2  = sats(u1 - sats(rnd(c * u2, 14), 16), 16)
+   g1  = sats(rnd(W1 * v1, 21 - k1), 28)
+   B   = sats(rnd(c4 * Rd, 14), 16)
+   g2  = sats(rnd(W2 * v2, 21 - k2) + rnd(B * u2, 14), 28)
+
+   F_D = g1
+   F_H = g2 - g1
+   F_A = -g2
+   E   = sats(rnd(R * c4, 14), 16)
+
+The count *k* lies between 0 and 15, and 1 / sqrt(s) = y * 2^(k - 31). The
+three forces of a triplet sum to zero exactly. A square below TABLE_SMIN uses
+interval 0 with a fraction of 0.
+
+7.4  Seed table
+---------------
+
+The reciprocal square root starts from a 64-entry seed table in unsigned Q1.16,
+defined as follows for *j* from 0 to 63.
+
+.. code-block:: text
+
+   SEED[j] = satu(floor(2^18 / sqrt(j + 0.5) + 0.5), 17)
+
+Entry *j* is the reciprocal square root of the middle of the interval of
+normalized squares from *j*/16 to (*j* + 1)/16. Because m is at least 2^30,
+only entries 16 to 63 are reached. Entry 16 is 64,535 and entry 63 is 32,897.
+
+
+8  Accumulators
+===============
+
+Each role has one accumulator bank: ``u_acc0`` holds the donor forces,
+``u_acc1`` the hydrogen forces and ``u_acc2`` the acceptor forces. Word *b* of
+a bank belongs to bead *b* and holds x in [39:0], y in [79:40] and z in
+[119:80], with [127:120] at zero. For every triplet each bank reads the word of
+its bead, adds the force sign-extended to 40 bits per component, and writes
+the sum back. The energy of the triplet is added in the same way into a 40-bit
+energy sum register. All sums are two's complement and wrap, so the result
+does not depend on the order of updates.
+
+The read address is compared with the address of every update still in flight,
+and a hit selects the newest forwarded sum in place of the SRAM data. The
+forward mux and the 40-bit adders return to their own register in one cycle.
+Any repeat distance between two triplets that hit one word therefore gives the
+exact sum without a stall. A list in which every triplet repeats the previous
+donor runs at one triplet per ``INTERVAL``. At ``INTERVAL`` = 2 each bank is
+busy in every cycle, with one read and one write per triplet.
+
+The loop from the SRAM read data through the forward mux and the adder into
+the sum register sets the adder's budget. The period of 941 ps less 28 ps of
+setup uncertainty and 240 ps of read data (Section 10) leaves 673 ps. The 2:1
+mux, the register setup and the late derate take roughly a quarter of that,
+so about 500 ps remain for the 40-bit add. The adders are therefore
+parallel-prefix adders. They compete with the rest of the unit for the SLVT
+allowance (Section 16).
+
+
+9  Drain
+========
+
+After COMPUTE, the drain walks words 0 to 255. For each word it reads the three
+banks, adds them per component with 40-bit wrap, and writes zero back into all
+three. For every word below BEAD_COUNT it hands one force flit to the east
+arbiter. A word at or above BEAD_COUNT is cleared without a flit, so forces
+added for beads beyond the home box are discarded. After word 255 the drain
+hands over the status flit. The drain waits whenever the east arbiter cannot
+take its flit. A stalled east link stalls the drain but loses no flit. Every
+accumulator word is zero when DRAIN ends, and the next step starts clean.
+
+
+10  Memories
+============
+
+The unit holds nine single-port SRAM macros, each placed at the top level of
+``hbu`` inside a wrapper whose macro instance is ``u_macro``. They are listed
+in the table below, with their sizes from the kit's LEF and their accesses per
+triplet in COMPUTE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 14 22 14
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Content
+     - Per triplet
+   * - ``u_topo0``, ``u_topo1``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - 8.36 x 42
+     - triplets 0 to 255 and 256 to 511
+     - one read from one bank
+   * - ``u_pos0``, ``u_pos1``, ``u_pos2``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 16.72 x 42
+     - positions, read for donor, hydrogen and acceptor
+     - one read each
+   * - ``u_table``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 16.72 x 42
+     - 8 classes by 32 intervals
+     - one read
+   * - ``u_acc0``, ``u_acc1``, ``u_acc2``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 16.72 x 84
+     - donor, hydrogen and acceptor force sums
+     - one read and one write each
+
+A position word holds x in [20:0], y in [41:21] and z in [62:42], with bit 63
+at zero, and a position flit writes the same word into all three copies. Each
+macro does one read or one write per cycle, gives read data one cycle after
+the address, and returns the old word on a read during a write. The wrappers
+of ``u_topo0`` and ``u_topo1`` use ``hbu_sram_256x32``, those of the position
+copies and the table use ``hbu_sram_256x64``, and those of the accumulators use
+``hbu_sram_256x128``.
+
+Read data comes 218 ps after the clock in the macros' typical-only view. With
+the SRAM derate of Section 2 that becomes 240 ps, and every SRAM path is
+budgeted at 240 ps. Timing and power figures that rest on these views are
+estimates.
+
+The kit's behavioural models of the three macros OR a write into the old word.
+The project's own models of them write the word plainly, and every simulation
+uses them in place of the kit's.
+
+At ``INTERVAL`` = 2 every macro except the accumulator banks has a free cycle
+per triplet, and local writes during COMPUTE use it (*HBU interface*,
+Section 4).
+
+
+11  Throughput and latency
+==========================
+
+The sequencer issues one triplet every ``INTERVAL`` cycles. ``INTERVAL`` is a
+parameter of ``hbu_pkg`` between 2 and 4, and every value in that range must
+work. Each multiplier of the force pipeline is shared over the ``INTERVAL``
+cycles of a triplet through operand muxes, and the number of multipliers scales
+as 1/``INTERVAL``. It is planned at 2, and the first synthesis sets it to the
+value that comes nearest 50,000 placed cells. Throughput is one triplet per
+interval in every case, repeated beads included.
+
+The latency from the topology read of a triplet to its last accumulator write
+is at most 60 cycles. A 512-triplet list must take under 1,100 cycles at
+``INTERVAL`` = 2, from the start flit on ``west_flit`` to the first force flit
+on ``east_flit``. The budget for that is derived in the table below.
+
+=========================================================================  ======
+Part                                                                       Cycles
+=========================================================================  ======
+511 intervals from the first triplet issued to the last                    1,022
+topology read to the last accumulator write, at most                       60
+start flit to first topology read, and last write to first force flit      17
+total                                                                      1,099
+=========================================================================  ======
+
+The entry path (west port register, local queue, control) and the exit path
+(drain read, sum, arbiter, east port register) together must therefore take no
+more than 17 cycles. Each stage of the force pipeline holds at most the partial
+products and compression of one multiplier, or the carry-propagate add,
+rounding and saturation that follow it, so that a stage fits 941 ps at SS with
+its operand mux in front.
+
+
+12  Floorplan
+=============
+
+12.1  Outline
+-------------
+
+The outline is a rectangle of 1.5:1, long west to east. Its size is derived in
+the table below from the estimated cell area and the macro area at 53%
+utilization.
+
+=========================================================  ==================
+Item                                                       Value
+=========================================================  ==================
+standard cells, about 50,000                               about 7,000 um2
+macros, 2 x 8.36 x 42 + 4 x 16.72 x 42 + 3 x 16.72 x 84    7,724 um2
+core area at 53% utilization                               about 27,780 um2
+core at 1.5:1                                              about 204 x 136 um
+=========================================================  ==================
+
+The die itself is exactly 1.5:1, and the core lies inside it with its edges on
+the site grid (0.054 um) horizontally and on the row grid (0.27 um)
+vertically. For the estimate above, a core of 3,780 sites by 504 rows
+(204.12 x 136.08 um) in a die of 210.6 x 140.4 um meets both rules, with
+margins of 60 sites and 8 rows. The outline is fixed at RTL freeze from the
+measured cell area, and the floorplan is checked again against it.
+
+12.2  Macro row
+---------------
+
+The macros form one row along the north edge. Each macro has its signal pins
+on M4 along one short edge, which is the west edge in orientation R0 and the
+east edge in orientation MY. Every pin edge faces a channel of at least 10 um
+that holds the logic the macro talks to, and no pin edge faces another macro
+or the die edge. The nine macros are 133.76 um wide together, so a channel for
+each would need 223.76 um, more than the core is wide. Mirrored neighbours
+therefore share a channel, and each accumulator keeps the channel at its own
+pins. The row is given from west to east in the table below.
+
+========  ====================  ===========  ==========
+Order     Item                  Orientation  Width (um)
+========  ====================  ===========  ==========
+1         channel                            10
+2         ``u_topo0``           R0           8.36
+3         ``u_topo1``           MY           8.36
+4         channel                            10
+5         ``u_pos0``            R0           16.72
+6         ``u_pos1``            MY           16.72
+7         channel                            10
+8         ``u_pos2``            R0           16.72
+9         ``u_table``           MY           16.72
+10        channel                            10
+11        ``u_acc0``            R0           16.72
+12        channel                            10
+13        ``u_acc1``            R0           16.72
+14        channel                            10
+15        ``u_acc2``            R0           16.72
+total                                        193.76
+========  ====================  ===========  ==========
+
+The row takes about 194 um of the 204 um core width. It is 84 um deep at the
+accumulators and 42 um elsewhere, which leaves a band of 52 um south of the
+accumulators and of 94 um south of the other macros.
+
+12.3  Logic
+-----------
+
+The ingress and ``hbu_control`` sit at the west edge. The force pipeline fills
+the band south of the position copies and the table, and each accumulator's
+loop sits in the channel at its bank's pins. The drain and ``hbu_link_out`` sit
+at the east edge. The pass-through runs west to east in the rows along the
+south edge, below the force pipeline, so that the gather buses from the
+position copies end before they reach it. It crosses the full width within the
+stages that the pass-through bound allows, with no spare stage. Signals route
+on M1 to M7.
+
+
+13  Pins
+========
+
+The pins are placed by a script that finds the ports by query. Their edges are
+given in the table below.
+
+=======  ==================================================================  =====
+Edge     Ports                                                               Pins
+=======  ==================================================================  =====
+west     ``west_flit``, ``west_valid``, ``west_credit``                      130
+east     ``east_flit``, ``east_valid``, ``east_credit``                      130
+south    ``clk``, ``rst_n``, ``unit_id``, ``scan_en``, ``scan_in``,          41
+         ``scan_out``
+=======  ==================================================================  =====
+
+The link pins lie in the southern part of the west and east edges, near the
+pass-through rows. Both edges use one y-order, with ``west_flit[i]`` at the
+same height as ``east_flit[i]``, ``west_valid`` with ``east_valid`` and
+``west_credit`` with ``east_credit``, so that abutted copies line up.
+
+
+14  Power grid
+==============
+
+The grid is built on the layers given in the table below.
+
+========  ====================================================================
+Layers    Use
+========  ====================================================================
+M1, M2    rails along the standard cell rows
+M5        straps over the core, and over each macro to reach its M4 supply pins
+M6, M7    straps over the core
+M8, M9    straps that carry VDD and VSS from the chip above
+========  ====================================================================
+
+Static IR drop must stay within 2% of the supply on each rail. For the
+analysis, the macros are taken at full rate, with 3 mW per 256x128, 1.6 mW
+per 256x64 and 0.9 mW per 256x32 macro, which gives 17.2 mW for the nine. The
+standard cells take the activity of the workload run of the testbench.
+
+
+15  Test
+========
+
+The unit has full scan with 16 chains of balanced length, whose lengths differ
+by at most one register. The scan ports are present in the RTL, and the chains
+are stitched by location after the first global placement. The SRAM macros are
+not scanned. In mode ``shift`` the case analysis holds ``scan_en`` at 1, and
+the test enable of each clock gate opens it. All registers then shift. In mode
+``func`` it holds ``scan_en`` at 0.
+
+
+16  Sign-off goals
+==================
+
+The unit is signed off at the goals given in the table below, in both modes
+and at the corners of Section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Goal
+     - Defined in
+     - Checked by
+   * - setup and hold with extracted parasitics and the derates
+     - Section 2
+     - sign-off timing
+   * - port budgets and skew at the port registers
+     - *HBU interface*, Section 1
+     - sign-off timing
+   * - slew, capacitance, fanout, placement, routing, antennas, DRC and LVS
+     - the kit's rules
+     - sign-off command
+   * - power grid and static IR drop
+     - Section 14
+     - sign-off command
+   * - testbench on RTL and netlists, coverage, mutants, equivalence
+     - *HBU interface*
+     - sign-off command
+   * - ``bench_list_cycles / bench_interval`` at most 549.5
+     - Section 11
+     - goal on the workload run
+   * - ``(bench_list_cycles - bench_short_list_cycles) / (256 * bench_interval)``
+       at most 1.0
+     - Section 11
+     - goal on the workload run
+   * - ``bench_pass_cycles`` within the pass-through bound
+     - *HBU interface*, Section 3.5
+     - goal on the workload run
+   * - ``bench_interval`` from 2 to 4
+     - Section 11
+     - goal on the workload run
+   * - utilization, outline, keep-outs, pin sides, macro orientation, chains,
+       routing layers
+     - Sections 12, 13 and 15
+     - floorplan check in CI
+   * - SLVT cells at most 25% of all cells, LVT unrestricted
+     - this table
+     - project script
+   * - accumulate loop in one cycle
+     - Section 8
+     - project script
+   * - scan shift through every chain, no unknown control output after reset
+     - Sections 3 and 15
+     - project scripts
+
+The first bound is the limit of Section 11 expressed in intervals. The second
+holds the difference between the 512-triplet and 256-triplet lists to 256
+intervals, so a list that stalls fails it.
