@@ -1,0 +1,46 @@
+# ==============================================================================
+# tools.mk : command lines of the synthesis, layout and equivalence tools
+# ==============================================================================
+
+SYNTH_THREADS  ?= 8
+LAYOUT_THREADS ?= 8
+TOOL_CPUS      ?= 0-7
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+define run_synthesis
+SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL)" \
+	taskset -c $(TOOL_CPUS) gatesyn tools/synth.tcl > $(BUILD)/1_synth.log 2>&1 \
+	|| { tail -20 $(BUILD)/1_synth.log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# $(1) is the stage script in flow/, which also names the log.
+define run_layout
+BUILD_DIR=$(BUILD) taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) \
+	flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# The checker refuses inputs in its working folder and paths through links, so
+# it runs in the real folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+
+define run_equivalence
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+gatesyn ref --top $(TOP) $(foreach lib,$(LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	-o $(EQUIV_DIR)/in/reference.v $(RTL) \
+	> $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+python3 tools/eqcheck/remove_ports.py --port scan_out $(1) $(EQUIV_DIR)/in/netlist.v
+cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
+sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(EQUIV_LIBERTY)|g' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
+cd $(EQUIV_DIR) && taskset -c $(TOOL_CPUS) eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	|| { tail -30 eqcheck.log; exit 1; }
+tail -5 $(EQUIV_DIR)/eqcheck.log
+endef
