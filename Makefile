@@ -1,0 +1,129 @@
+# ==============================================================================
+# Makefile : build, layout and checks of hbu
+# ==============================================================================
+
+TOP      := hbu
+BUILD    ?= build/hbu
+RTL      ?= rtl/hbu_pkg.sv $(filter-out rtl/hbu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/hbu_func.sdc
+SDC_ALL  := $(SDC_FUNC) constraints/hbu_shift.sdc constraints/hbu_common.tcl
+SIGNOFF  := signoff/hbu.toml
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEF_DIR  := $(PLATFORM)/lef
+LIB_DIR  := $(PLATFORM)/lib/NLDM
+MACROS   := fakeram7_256x32 fakeram_256x64 fakeram_256x128
+LEFS     := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+LIBERTY  := $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBERTY := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# A die height fixes the outline; left empty, the floorplan is sized from the netlist.
+DIE_HEIGHT ?=
+UTILIZATION ?= 0.53
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place picture equivalence early signoff-bench check-floorplan \
+        check-floorplan-bad ci clean
+.DELETE_ON_ERROR:
+
+all: place picture
+
+$(BUILD):
+	mkdir -p $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(RTL) $(SDC_ALL) tools/synth.tcl | $(BUILD)
+	$(run_synthesis)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json &: $(BUILD)/1_synth.v flow/floorplan.py
+	python3 flow/floorplan.py --netlist $< $(foreach lef,$(LEFS),--lef $(lef)) \
+	    --utilization $(UTILIZATION) $(if $(DIE_HEIGHT),--die-height $(DIE_HEIGHT)) \
+	    --tcl $(BUILD)/floorplan_plan.tcl --json $(BUILD)/floorplan.json
+
+$(BUILD)/pins.tcl $(BUILD)/pins.json &: $(BUILD)/1_synth.v $(BUILD)/floorplan.json flow/pins.py
+	python3 flow/pins.py --netlist $< --floorplan $(BUILD)/floorplan.json \
+	    --tcl $(BUILD)/pins.tcl --json $(BUILD)/pins.json
+
+FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/setup.tcl flow/floorplan.tcl flow/tapcells.tcl \
+                     flow/pdn.tcl flow/scan_swap.tcl
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/floorplan_plan.tcl $(BUILD)/pins.tcl $(FLOORPLAN_SCRIPTS)
+	$(call run_layout,2_floorplan)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+place: $(BUILD)/3_place.odb
+
+PLACE_SCRIPTS := flow/3_place.tcl flow/setup.tcl flow/scan_stitch.tcl flow/checks.tcl flow/reports.tcl
+
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) $(SDC_ALL)
+	$(call run_layout,3_place)
+	cat $(BUILD)/summary.txt
+
+picture: $(BUILD)/3_place.png
+
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	BUILD_DIR=$(BUILD) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+EQUIV_LIBERTY = $(subst $(eval) ,$(,) ,$(foreach lib,$(LIBERTY) $(MACRO_LIBERTY),'$(lib)'))
+, := ,
+
+equivalence: $(BUILD)/3_place.odb
+	$(call run_equivalence,$(BUILD)/3_place.v)
+
+early: $(BUILD)/3_place.odb
+	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --early $(BUILD)/3_place.def
+
+signoff-bench:
+	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --only lock,design,bench
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef $(lef))
+BAD_FLOORPLAN   = tests/cases/floorplan_bad
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_floorplan.def --flow flow
+
+# The faulty case must fail, and on every check that its expected.txt names.
+check-floorplan-bad: | $(BUILD)
+	$(CHECK_FLOORPLAN) --def $(BAD_FLOORPLAN)/hbu.def --floorplan-def $(BAD_FLOORPLAN)/hbu.def \
+	    --flow $(BAD_FLOORPLAN)/flow > $(BUILD)/floorplan_bad.txt; test $$? -eq 1
+	while read -r check; do \
+	    grep -q "^FAIL  $$check " $(BUILD)/floorplan_bad.txt || { echo "not caught: $$check"; exit 1; }; \
+	done < $(BAD_FLOORPLAN)/expected.txt
+	@echo "faulty floorplan caught on $$(wc -l < $(BAD_FLOORPLAN)/expected.txt) checks"
+
+CI_STEPS := signoff-bench place equivalence early check-floorplan check-floorplan-bad
+
+# Every step runs, also after a failure, so one run shows all that fails.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,86 @@
+# ==============================================================================
+# setup.tcl : technology, libraries and wire values
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set build    $::env(BUILD_DIR)
+set top      hbu
+set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
+
+# ------------------------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+}
+
+# ------------------------------------------------------------------------------
+# Slow corner
+# ------------------------------------------------------------------------------
+foreach vt {LVT RVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# ------------------------------------------------------------------------------
+# Procedures shared by the stages
+# ------------------------------------------------------------------------------
+proc restrict_cells {} {
+    # Repair may not add flops without a scan twin, scan flops or fractional sizes.
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+}
+
+proc set_wire_values {} {
+    source $::platform/setRC.tcl
+    set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc save_stage {name} {
+    write_db      $::build/$name.odb
+    write_def     $::build/$name.def
+    write_verilog $::build/$name.v
+}
+
+proc read_constraints {file} {
+    # A query in the constraints that finds nothing stops the stage, where the
+    # timer would only warn and drop the constraint.
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::plain_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::plain_QUERY {*}$args]
+            if {![llength $found]} {
+                error "constraints: QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::plain_$query ::$query
+    }
+    if {$failed} {
+        error $message
+    }
+}

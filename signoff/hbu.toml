@@ -1,0 +1,48 @@
+# =============================================================================
+# hbu.toml : sign-off configuration of the hbu level
+# =============================================================================
+
+include = "signoff/hbu.limits.toml"
+design  = "design.json"
+patience = 3
+
+# -----------------------------------------------------------------------------
+# Layout files
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/hbu/1_synth.v"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hbu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hbu_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after global placement, so the RTL ties scan_out low"
