@@ -50,15 +50,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_traffic",
-      "+test=first_flit",
-      "+test=start_early",
-      "+test=local_pass",
-      "+test=reload",
-      "+test=edge",
-      "+test=arbitration",
-      "+test=surplus",
-      "+test=reset_sweep"
+      "+test=reset_traffic +seed=1",
+      "+test=first_flit +seed=2",
+      "+test=start_early +seed=3",
+      "+test=local_pass +seed=4",
+      "+test=reload +seed=5",
+      "+test=edge +seed=6",
+      "+test=arbitration +seed=7",
+      "+test=surplus +seed=8",
+      "+test=reset_sweep +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

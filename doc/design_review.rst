@@ -49,7 +49,7 @@ the table below. Bench runs are named by their ``+test`` argument.
        and saturates at 8. Every unit of a row takes the same reset, and the
        losses of a reset of one unit alone are specified (*HBU
        specification*, Section 3.4).
-     - ``+test=lone_reset``
+     - ``+test=reset_traffic``
    * - DR-3
      - The reset is registered once inside the unit. A flit offered in the
        first cycle after ``rst_n`` rises meets a west port register still in
@@ -67,7 +67,7 @@ the table below. Bench runs are named by their ``+test`` argument.
      - CLEAR runs for 256 cycles after the reset ends, and a start command
        waits for it. The minimum reset length no longer depends on the memory
        depth.
-     - ``+test=start_after_reset``, ``+test=drain_reset``, gate-level
+     - ``+test=start_early``, gate-level
        simulation from a random start state
    * - DR-5
      - With one shared ingress queue at ``INTERVAL`` = 2, eight local writes in
@@ -76,7 +76,7 @@ the table below. Bench runs are named by their ``+test`` argument.
      - serious
      - Separate pass-through and local write queues of 8 entries each share the
        8 credits.
-     - ``+test=local_writes``
+     - ``+test=local_pass``
    * - DR-6
      - The kit's SRAM models OR each write into the old word. A donor word
        holding 0x0C and written with 0x0A reads back 0x0E, so accumulation,
@@ -130,7 +130,7 @@ the table below. Bench runs are named by their ``+test`` argument.
      - The reset releases of two neighbours differ by at most 8 cycles. The
        receiver waits 16 cycles after its own reset before its 8 initial
        credits, and the minimum reset length is 16 cycles.
-     - ``+test=reset_offsets``
+     - ``+test=reset_sweep``
    * - R2-2
      - After a reset of one unit alone, its west neighbour keeps the credits
        it held and gains 8 initial credits on top, so it can send more flits
@@ -139,11 +139,10 @@ the table below. Bench runs are named by their ``+test`` argument.
      - The ingress drops a flit that arrives while 8 entries are held, returns
        no credit for it and counts it in the status flit. The loss is
        specified (*HBU specification*, Section 3.4).
-     - ``+test=surplus_credits``
+     - ``+test=surplus``
 
-``+test=reset_offsets`` also applies resets of minimum length at every cycle
+``+test=reset_sweep`` also applies resets of minimum length at every cycle
 offset of a transfer, alone and together. The other cases where requests meet
-(*HBU interface*, Section 5) are covered by ``+test=edge`` (triplet outcomes
-and saturation), ``+test=hazards`` (repeated beads at every distance and
-across roles) and ``+test=arbitration`` (the east port shared by pass-through
+(*HBU interface*, Section 5) are covered by ``+test=edge`` (triplet outcomes,
+saturation, and repeated beads at every distance and across roles) and ``+test=arbitration`` (the east port shared by pass-through
 and drain).
