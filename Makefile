@@ -28,8 +28,8 @@ UTILIZATION ?= 0.53
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture equivalence early signoff-bench check-floorplan \
-        check-floorplan-bad ci clean
+.PHONY: all synth floorplan place cts route final gds picture final-picture equivalence early \
+        signoff signoff-bench check-floorplan check-floorplan-bad ci clean
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -74,9 +74,60 @@ PLACE_SCRIPTS := flow/3_place.tcl flow/setup.tcl flow/scan_stitch.tcl flow/check
 
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) $(SDC_ALL)
 	$(call run_layout,3_place)
-	cat $(BUILD)/summary.txt
+	cat $(BUILD)/3_place_summary.txt
 
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+cts: $(BUILD)/4_cts.odb
+
+CTS_SCRIPTS := flow/4_cts.tcl flow/setup.tcl flow/checks.tcl flow/reports.tcl
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(CTS_SCRIPTS) $(SDC_ALL)
+	$(call run_layout,4_cts)
+	cat $(BUILD)/4_cts_summary.txt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+route: $(BUILD)/5_route.odb
+
+ROUTE_SCRIPTS := flow/5_route.tcl flow/setup.tcl flow/checks.tcl flow/reports.tcl
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_ALL)
+	$(call run_layout,5_route)
+	cat $(BUILD)/5_route_summary.txt
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+final: $(BUILD)/6_final.odb
+
+FINAL_SCRIPTS := flow/6_final.tcl flow/setup.tcl flow/reports.tcl
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(FINAL_SCRIPTS) $(SDC_ALL)
+	$(call run_layout,6_final)
+	cat $(BUILD)/6_final_summary.txt
+
+# The kit has no layout of the SRAMs, so they stay empty cells in the GDS
+# and sign-off treats them as black boxes.
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$(BUILD)/6_final.def -rd output=$@ \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(LEFS)" -rd cells="$(CELL_GDS)" \
+	    > $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
+	tail -3 $(BUILD)/6_final_gds.log
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
 picture: $(BUILD)/3_place.png
+
+final-picture: $(BUILD)/6_final.png
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	BUILD_DIR=$(BUILD) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
@@ -95,7 +146,13 @@ early: $(BUILD)/3_place.odb
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --early $(BUILD)/3_place.def
 
 signoff-bench:
-	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --only lock,design,bench
+	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/hbu-function
+
+# Every stage is built again from the sources, then every check runs.
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds final-picture check-floorplan
+	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF)
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef $(lef))
 BAD_FLOORPLAN   = tests/cases/floorplan_bad

@@ -2,6 +2,7 @@
 # 3_place.tcl : placement stage of hbu
 # ==============================================================================
 
+set stage 3_place
 source flow/setup.tcl
 
 read_db $build/2_floorplan.odb
@@ -26,6 +27,10 @@ source flow/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Sign-off asks for a cell at every port that switches, so no port pin
+# reaches a register or a long wire directly.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20
@@ -37,6 +42,7 @@ global_connect
 # ------------------------------------------------------------------------------
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+set parasitics placement
 
 source flow/checks.tcl
 source flow/reports.tcl

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Placement and macros
 # ------------------------------------------------------------------------------
-check_placement -verbose -report_file_name $build/check_placement.rpt
+check_placement -verbose -report_file_name $build/${stage}_check_placement.rpt
 
 set core [$block getCoreArea]
 set macro_boxes {}
@@ -45,16 +45,16 @@ if {$open_supplies} {
     error "checks: $open_supplies supply pins are not connected"
 }
 foreach supply {VDD VSS} {
-    check_power_grid -net $supply -error_file $build/check_power_$supply.rpt
+    check_power_grid -net $supply -error_file $build/${stage}_check_power_$supply.rpt
 }
 
 # ------------------------------------------------------------------------------
 # Constraint coverage
 # ------------------------------------------------------------------------------
-check_setup -verbose > $build/check_setup.rpt
-set report [open $build/check_setup.rpt]
+check_setup -verbose > $build/${stage}_check_setup.rpt
+set report [open $build/${stage}_check_setup.rpt]
 set findings [string trim [read $report]]
 close $report
 if {$findings ne ""} {
-    error "checks: the constraints leave gaps, see check_setup.rpt"
+    error "checks: the constraints leave gaps, see ${stage}_check_setup.rpt"
 }

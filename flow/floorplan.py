@@ -16,6 +16,10 @@ CORE_MARGIN = 1.08
 ASPECT = 1.5
 CHANNEL_MIN = 10.0
 
+# Back-to-back macros stay apart by more than the wide-metal spacing of M4
+# (0.072 um), because their obstructions cover M1 to M4 up to the edge.
+BACK_GAP = 0.2
+
 # ------------------------------------------------------------------------------
 # Macro row, west to east
 # ------------------------------------------------------------------------------
@@ -127,17 +131,23 @@ def main():
     # Macro row
     macro_width = sum(macros[slot[0]][2] for slot in MACRO_ROW if slot != "channel")
     channels = MACRO_ROW.count("channel")
-    channel = snap_down((core_width - macro_width) / channels, SITE_WIDTH)
+    back_gaps = sum(1 for first, second in zip(MACRO_ROW, MACRO_ROW[1:]) if "channel" not in (first, second))
+    channel = snap_down((core_width - macro_width - back_gaps * BACK_GAP) / channels, SITE_WIDTH)
     if channel < CHANNEL_MIN:
         sys.exit(f"floorplan: a core of {core_width:.2f} um leaves channels of {channel:.2f} um, "
                  f"under {CHANNEL_MIN} um")
 
     places = {}
     x = core[0]
+    previous = "channel"
     for slot in MACRO_ROW:
         if slot == "channel":
             x += channel
+            previous = slot
             continue
+        if previous != "channel":
+            x += BACK_GAP
+        previous = slot
         name, orientation = slot
         full_name, master, width, height = macros[name]
         x = snap_up(x, SITE_WIDTH)

@@ -11,15 +11,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ------------------------------------------------------------------------------
 # The supplies come from the chip above on M9, so its straps are the block pins.
+# M8 and M9 carry no signals and are filled to about 30 % per net at the
+# widest M8 strap (2.0 um), since sign-off reads them at 0.4 ohm a square and the
+# bump currents must spread along them to the straps below.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 1.50
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 1.50
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.80 -offset 2.70
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 5.40
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 5.40
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 5.40  -offset 2.70
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.240 -pitch 6.48  -offset 1.62
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.240 -pitch 6.48  -offset 1.62
 
 # pdngen's own via arrays break the V6 and V8 spacing rules of the kit, so the
 # cuts between M6 and M7 and between M8 and M9 get explicit pitches.

@@ -19,17 +19,28 @@ foreach macro $macro_masters {
 }
 
 # ------------------------------------------------------------------------------
-# Slow corner
+# Corners
 # ------------------------------------------------------------------------------
-foreach vt {LVT RVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# Floorplan and placement time the slow corner alone. Later stages set
+# corners to {slow fast} before this file is sourced, for hold at FF.
+if {![info exists corners]} {
+    set corners {slow}
 }
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+set corner_files {slow SS fast FF}
+define_corners {*}$corners
+
+foreach corner $corners {
+    set suffix [dict get $corner_files $corner]
+    foreach vt {LVT RVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
+    }
+    foreach macro $macro_masters {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -42,7 +53,11 @@ proc restrict_cells {} {
 
 proc set_wire_values {} {
     source $::platform/setRC.tcl
-    set_routing_layers -signal M2-M7 -clock M2-M7
+
+    # The platform prices clock wires at 51 ohm/um, while the tree is routed
+    # on M4 and above, so its estimate takes M5 (19 ohm/um) instead.
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
 proc macro_instances {} {

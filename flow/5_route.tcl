@@ -1,0 +1,81 @@
+# ==============================================================================
+# 5_route.tcl : global and detailed routing, fill
+# ==============================================================================
+
+set stage   5_route
+set corners {slow fast}
+source flow/setup.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/hbu_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+set_wire_values
+restrict_cells
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Signals stay on M2 to M7, and M8 and M9 carry only the supplies.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/5_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+# The kit's LEF states no antenna rules and no diode cell, so this check is
+# expected to find nothing.
+check_antennas -report_file $build/5_antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+detailed_route \
+    -output_drc            $build/5_route_drc.rpt \
+    -bottom_routing_layer  M2 \
+    -top_routing_layer     M7 \
+    -verbose               1
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+set extraction_rules $platform/rcx_patterns.rules
+repair_routed_timing \
+    -setup_margin  5 \
+    -hold_margin   8 \
+    -extract_args  [list -ext_model_file $extraction_rules] \
+    -route_args    [list -bottom_routing_layer M2 -top_routing_layer M7]
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# Plain fillers only, with no decaps, whose M1 shapes could break spacing to
+# wires that are already routed.
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+set_case_analysis 0 [get_ports scan_en]
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set parasitics extracted
+
+source flow/checks.tcl
+source flow/reports.tcl
+detailed_route -check_only -output_drc $build/5_route_check.rpt
+
+save_stage 5_route
