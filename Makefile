@@ -22,8 +22,10 @@ LIBERTY  := $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIBERTY := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-# A die height fixes the outline; left empty, the floorplan is sized from the netlist.
-DIE_HEIGHT ?=
+# The outline is fixed at RTL freeze: 515 rows give 53% of the core to the
+# placed cells, taps and macros (runs/03-rtl-freeze.rst). Left empty, the
+# floorplan is sized from the netlist instead.
+DIE_HEIGHT ?= 141.21
 UTILIZATION ?= 0.53
 
 include tools/tools.mk

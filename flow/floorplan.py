@@ -132,7 +132,10 @@ def main():
     macro_width = sum(macros[slot[0]][2] for slot in MACRO_ROW if slot != "channel")
     channels = MACRO_ROW.count("channel")
     back_gaps = sum(1 for first, second in zip(MACRO_ROW, MACRO_ROW[1:]) if "channel" not in (first, second))
-    channel = snap_down((core_width - macro_width - back_gaps * BACK_GAP) / channels, SITE_WIDTH)
+    # Each macro is snapped up to the site grid, so one site per macro is held back.
+    snapping = len(macros) * SITE_WIDTH
+    channel = snap_down((core_width - macro_width - back_gaps * BACK_GAP - snapping) / channels,
+                        SITE_WIDTH)
     if channel < CHANNEL_MIN:
         sys.exit(f"floorplan: a core of {core_width:.2f} um leaves channels of {channel:.2f} um, "
                  f"under {CHANNEL_MIN} um")

@@ -17,7 +17,7 @@ ASPECT = 1.5
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
 UTILIZATION = 53.0
-UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_TOLERANCE = 0.5
 MACRO_KEEP_OUT = 2.0
 CHANNEL_MIN = 10.0
 SCAN_CHAINS = 16
@@ -166,15 +166,16 @@ def check_outline(report, design, floorplan, masters):
     report.check("core grid", on_grid and core[0] >= left and core[2] <= right,
                  f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}, rows on the row and site grid")
 
-    # Utilization is judged on the floorplan's netlist, before repair adds cells.
+    # Utilization is judged on the placed design: standard cells, taps and
+    # macros over the core, after repair and before the clock tree.
     area = 0.0
-    for master, *_ in floorplan["components"].values():
+    for master, *_ in design["components"].values():
         size = masters.get(master, {"size": (0.0, 0.0)})["size"]
         area += size[0] * size[1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
     report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of the core at the floorplan, target {UTILIZATION:.0f}%")
+                 f"{utilization:.2f}% of the core when placed, target {UTILIZATION:.0f}%")
     return core
 
 
