@@ -756,9 +756,9 @@ its operand mux in front.
 12.1  Outline
 -------------
 
-The outline is a rectangle of 1.5:1, long west to east. Its size is derived in
-the table below from the estimated cell area and the macro area at 53%
-utilization.
+The outline is a rectangle of 1.5:1, long west to east. The plan sized it from
+the estimated cell area and the macro area at 53% utilization, as given in the
+table below.
 
 =========================================================  ==================
 Item                                                       Value
@@ -771,10 +771,23 @@ core at 1.5:1                                              about 204 x 136 um
 
 The die itself is exactly 1.5:1, and the core lies inside it with its edges on
 the site grid (0.054 um) horizontally and on the row grid (0.27 um)
-vertically. For the estimate above, a core of 3,780 sites by 504 rows
-(204.12 x 136.08 um) in a die of 210.6 x 140.4 um meets both rules, with
-margins of 60 sites and 8 rows. The outline is fixed at RTL freeze from the
-measured cell area, and the floorplan is checked again against it.
+vertically, with a margin of 1.08 um (20 sites, 4 rows) on the south, west and
+north. The outline was fixed at RTL freeze from the measured area of the
+placed design, which holds the standard cells after repair, the taps and the
+macros. The derivation is given in the table below.
+
+=========================================================  ==================
+Item                                                       Value
+=========================================================  ==================
+placed cells and taps, first placement                     7,709 um2
+macros                                                     7,724.6 um2
+core area for 53%                                          29,120 um2
+rows                                                       515
+core                                                       209.628 x 139.050 um
+die                                                        211.815 x 141.210 um
+die area                                                   29,910 um2
+placed utilization on the frozen outline                   52.96%
+=========================================================  ==================
 
 12.2  Macro row
 ---------------
@@ -786,32 +799,40 @@ that holds the logic the macro talks to, and no pin edge faces another macro
 or the die edge. The nine macros are 133.76 um wide together, so a channel for
 each would need 223.76 um, more than the core is wide. Mirrored neighbours
 therefore share a channel, and each accumulator keeps the channel at its own
-pins. The row is given from west to east in the table below.
+pins. The row on the frozen outline is given from west to east in the table
+below. Back-to-back macros stand 0.2 um apart, because their obstructions
+reach M4 at their edges and a narrower slot breaks the M4 spacing rule.
 
 ========  ====================  ===========  ==========
 Order     Item                  Orientation  Width (um)
 ========  ====================  ===========  ==========
-1         channel                            10
+1         channel                            12.42
 2         ``u_topo0``           R0           8.36
-3         ``u_topo1``           MY           8.36
-4         channel                            10
-5         ``u_pos0``            R0           16.72
-6         ``u_pos1``            MY           16.72
-7         channel                            10
-8         ``u_pos2``            R0           16.72
-9         ``u_table``           MY           16.72
-10        channel                            10
-11        ``u_acc0``            R0           16.72
-12        channel                            10
-13        ``u_acc1``            R0           16.72
-14        channel                            10
-15        ``u_acc2``            R0           16.72
-total                                        193.76
+3         gap                                0.2
+4         ``u_topo1``           MY           8.36
+5         channel                            12.42
+6         ``u_pos0``            R0           16.72
+7         gap                                0.2
+8         ``u_pos1``            MY           16.72
+9         channel                            12.42
+10        ``u_pos2``            R0           16.72
+11        gap                                0.2
+12        ``u_table``           MY           16.72
+13        channel                            12.42
+14        ``u_acc0``            R0           16.72
+15        channel                            12.42
+16        ``u_acc1``            R0           16.72
+17        channel                            12.42
+18        ``u_acc2``            R0           16.72
+total                                        208.88
 ========  ====================  ===========  ==========
 
-The row takes about 194 um of the 204 um core width. It is 84 um deep at the
-accumulators and 42 um elsewhere, which leaves a band of 52 um south of the
-accumulators and of 94 um south of the other macros.
+The plan needs a channel of at least 10 um, which gives a row of 193.76 um.
+On the frozen core of 209.628 um each channel is 12.42 um, and the last one
+takes what snapping to the site grid leaves, so that ``u_acc2`` ends on the
+east edge of the core. The row is 84 um deep at the accumulators and 42 um
+elsewhere, which leaves a band of about 55 um south of the accumulators and
+of 97 um south of the other macros.
 
 12.3  Logic
 -----------
@@ -850,16 +871,26 @@ same height as ``east_flit[i]``, ``west_valid`` with ``east_valid`` and
 14  Power grid
 ==============
 
-The grid is built on the layers given in the table below.
+The grid is built on the layers given in the table below. Pitches are those of
+one net, and VDD and VSS alternate.
 
-========  ====================================================================
-Layers    Use
-========  ====================================================================
-M1, M2    rails along the standard cell rows
-M5        straps over the core, and over each macro to reach its M4 supply pins
-M6, M7    straps over the core
-M8, M9    straps that carry VDD and VSS from the chip above
-========  ====================================================================
+========  ==========  ==========  ===============================================
+Layers    Width (um)  Pitch (um)  Use
+========  ==========  ==========  ===============================================
+M1, M2    0.018       row         rails along the standard cell rows
+M5        0.120       5.40        straps over the core
+M5        0.120       2.16        straps over each macro, to its M4 supply bars
+M6        0.288       5.40        straps over the core
+M7        0.544       5.40        straps over the core
+M8, M9    2.000       6.48        straps that carry VDD and VSS from the chip above
+========  ==========  ==========  ===============================================
+
+The M9 straps are the supply pins of the block. The chip feeds them through
+micro-bumps of 16 um on a checkerboard of VDD and VSS with a pitch of 43.2 by
+45.8 um, and each bump feeds the M9 straps of its own net that lie under it.
+M8 and M9 are wide because sign-off reads M7 to M9 at 0.4 ohm a square, and the
+bump currents must spread along them. The cuts between M6 and M7 and between
+M8 and M9 use pitches of 0.078 and 0.114 um, to keep the via spacing rules.
 
 Static IR drop must stay within 2% of the supply on each rail. For the
 analysis, the macros are taken at full rate, with 3 mW per 256x128, 1.6 mW

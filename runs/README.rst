@@ -15,12 +15,20 @@ Run   Stage reached               Commit       WNS (ps)  TNS (ps)  Hold      Ove
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 1     synthesis, INTERVAL 2 to 4  ``7d8a41e``  --        --        --        --        --     43,579      see 1
 2     placement and repair        ``c7db004``  +23.1     0         -9.7      --        --     45,946      7,517.6
+3     routed, whole sign-off      ``c8014ed``  +32.5     0         +6.0      0         0      50,800      7,984.8
+4     supply feed, grid           ``c8014ed``  +34.5     0         +5.2      0         0      50,867      8,006.5
+5     frozen outline, sign-off    ``76dda91``  +19.8     0         +11.1     0         0      51,904      8,069.0
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 
 Area is the standard-cell area in um2. Hold of run 2 is taken with an ideal
-clock before any hold repair.
+clock before any hold repair. From run 3 on, WNS and hold are sign-off's
+figures on the extracted layout, hold at the fast corner, and DRC counts the
+deck's violations beyond the stock block's.
 
 Records:
 
 * ``01-interval.rst``: trial synthesis at INTERVAL 2, 3 and 4, and the choice of 2
 * ``02-first-placement.rst``: first placement of the full design at 941 ps
+* ``03-first-route.rst``: first routed layout, macro slot spacing, first sign-off
+* ``04-supply-feed.rst``: bump feed points and the stronger upper grid
+* ``05-rtl-freeze.rst``: RTL freeze, the 53% outline and the recorded sign-off
