@@ -8,6 +8,8 @@ RTL      ?= rtl/hbu_pkg.sv $(filter-out rtl/hbu_pkg.sv,$(sort $(wildcard rtl/*.s
 SDC_FUNC := constraints/hbu_func.sdc
 SDC_ALL  := $(SDC_FUNC) constraints/hbu_shift.sdc constraints/hbu_common.tcl
 SIGNOFF  := signoff/hbu.toml
+# --record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEF_DIR  := $(PLATFORM)/lef
@@ -29,6 +31,7 @@ DIE_HEIGHT ?= 141.21
 UTILIZATION ?= 0.53
 
 include tools/tools.mk
+include scripts/own_checks.mk
 
 .PHONY: all synth floorplan place cts route final gds picture final-picture equivalence early \
         signoff signoff-bench check-floorplan check-floorplan-bad ci clean
@@ -154,7 +157,8 @@ signoff-bench:
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds final-picture check-floorplan
-	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF)
+	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks own-checks-bad
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef $(lef))
 BAD_FLOORPLAN   = tests/cases/floorplan_bad

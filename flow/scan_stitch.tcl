@@ -6,8 +6,10 @@
 # each, matching the order of the scan pins on the south edge. A chain climbs
 # the west half of its stripe and comes back down the east half, so it starts
 # and ends near its pins. Falling-edge flops go last in a chain.
-set chains 16
-set block  [ord::get_db_block]
+set chains      16
+set block       [ord::get_db_block]
+set and_master  [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -61,7 +63,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     # Scan output
     # The RTL ties scan_out low, and synthesis drives the port from a buffer of
-    # that constant: the buffer now takes the chain's last QN instead.
+    # that constant. An AND with scan_en takes the buffer's place, so the port
+    # still reads 0 in functional mode, where the chain's last flop holds data
+    # that no reset clears.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver {}
     foreach iterm [$port_net getITerms] {
@@ -72,7 +76,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         error "scan_stitch: scan_out\[$chain\] is not driven by a buffer"
     }
-    [$driver findITerm A] connect $previous
+    lassign [$driver getLocation] x y
+    odb::dbInst_destroy $driver
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
     lappend lengths [expr {$last - $first + 1}]
 }
 

@@ -1,0 +1,131 @@
+# ==============================================================================
+# own_checks.mk : checks of the final layout outside sign-off
+# ==============================================================================
+
+OWN          ?= build/own
+FINAL_STAGE  ?= 6_final
+OWN_CPUS     ?= 8-11
+SIGNOFF_OUT  ?= build/signoff/$(TOP)
+
+FINAL_NETLIST = $(BUILD)/$(FINAL_STAGE).v
+FINAL_LAYOUT  = $(BUILD)/$(FINAL_STAGE).def
+FINAL_SPEF    = $(BUILD)/$(FINAL_STAGE).spef
+SIGNOFF_SPEF  = $(SIGNOFF_OUT)/parasitics/SS.spef
+CELL_MODELS   = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v))
+SIM_MODELS    = $(foreach model,$(CELL_MODELS) $(foreach macro,$(MACROS),sim/$(macro).v),--model $(model))
+TIMING_LIBS   = $(foreach lib,$(LIBERTY) $(MACRO_LIBERTY),--liberty $(lib))
+
+include tools/own_checks.mk
+
+OWN_CHECKS := check-scan-shift check-reset-x check-accumulate-loop check-vt-share
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+
+$(OWN):
+	mkdir -p $@
+
+# Every check runs, also after a failure, so one run shows all that fails.
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "==== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each check must fail on its faulty input, with every line that the case's
+# expected.txt names.
+own-checks-bad:
+	@caught=0; missed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "==== $$check-bad"; \
+	    if $(MAKE) --no-print-directory $$check-bad; then caught=$$((caught + 1)); \
+	    else missed=$$((missed + 1)); fi; \
+	done; \
+	echo "faulty inputs: $$caught caught, $$missed missed"; \
+	test $$missed -eq 0
+
+# $(1) is the check's command, $(2) its report and $(3) the expected failures,
+# one extended regular expression a line.
+define expect_failure
+$(1); status=$$?; \
+test $$status -eq 1 || { echo "not caught: exit $$status"; exit 1; }; \
+while read -r pattern; do \
+    grep -Eq "$$pattern" $(2) || { echo "not caught: no line matches '$$pattern'"; exit 1; }; \
+done < $(3); \
+echo "caught on all $$(wc -l < $(3)) expected lines"
+endef
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+
+check-scan-shift: | $(OWN)
+	-python3 scripts/check_scan_shift.py prepare --netlist $(FINAL_NETLIST) $(SIM_MODELS) \
+	    --bench $(SCAN_BENCH) --out $(OWN)/scan_shift
+	$(call simulate_netlist,scan_shift_tb,$(OWN)/scan_shift)
+	python3 scripts/check_scan_shift.py judge --out $(OWN)/scan_shift --report $(OWN)/scan_shift.txt
+
+check-scan-shift-bad: | $(OWN)
+	mkdir -p $(OWN)/scan_shift_bad
+	python3 tests/cases/scan_shift_bad/break_chains.py $(FINAL_NETLIST) $(OWN)/scan_shift_bad/hbu.v
+	-python3 scripts/check_scan_shift.py prepare --netlist $(OWN)/scan_shift_bad/hbu.v $(SIM_MODELS) \
+	    --bench $(SCAN_BENCH) --out $(OWN)/scan_shift_bad
+	$(call simulate_netlist,scan_shift_tb,$(OWN)/scan_shift_bad)
+	@$(call expect_failure,python3 scripts/check_scan_shift.py judge --out $(OWN)/scan_shift_bad \
+	    --report $(OWN)/scan_shift_bad.txt,$(OWN)/scan_shift_bad.txt,tests/cases/scan_shift_bad/expected.txt)
+
+# ------------------------------------------------------------------------------
+# Unknown outputs after reset
+# ------------------------------------------------------------------------------
+RESET_BENCH := tests/xprop/reset_x_tb.sv
+
+check-reset-x: | $(OWN)
+	-python3 scripts/check_reset_x.py prepare --netlist $(FINAL_NETLIST) $(SIM_MODELS) \
+	    --bench $(RESET_BENCH) --out $(OWN)/reset_x
+	$(call simulate_netlist,reset_x_tb,$(OWN)/reset_x)
+	python3 scripts/check_reset_x.py judge --out $(OWN)/reset_x --report $(OWN)/reset_x.txt
+
+check-reset-x-bad: | $(OWN)
+	mkdir -p $(OWN)/reset_x_bad
+	python3 tests/cases/reset_x_bad/float_valid.py $(FINAL_NETLIST) $(OWN)/reset_x_bad/hbu.v
+	-python3 scripts/check_reset_x.py prepare --netlist $(OWN)/reset_x_bad/hbu.v $(SIM_MODELS) \
+	    --bench $(RESET_BENCH) --out $(OWN)/reset_x_bad
+	$(call simulate_netlist,reset_x_tb,$(OWN)/reset_x_bad)
+	@$(call expect_failure,python3 scripts/check_reset_x.py judge --out $(OWN)/reset_x_bad \
+	    --report $(OWN)/reset_x_bad.txt,$(OWN)/reset_x_bad.txt,tests/cases/reset_x_bad/expected.txt)
+
+# ------------------------------------------------------------------------------
+# Accumulate loops
+# ------------------------------------------------------------------------------
+# The good run takes the parasitics that sign-off extracted, and only while
+# they still belong to the final layout.
+check-accumulate-loop: | $(OWN)
+	taskset -c $(OWN_CPUS) python3 scripts/check_accumulate_loop.py --netlist $(FINAL_NETLIST) \
+	    --spef $(SIGNOFF_SPEF) --layout $(FINAL_LAYOUT) --extraction-record $(SIGNOFF_OUT)/report.json \
+	    --sdc $(SDC_FUNC) $(TIMING_LIBS) --top $(TOP) --out $(OWN)/accumulate_loop \
+	    --report $(OWN)/accumulate_loop.txt
+
+check-accumulate-loop-bad: | $(OWN)
+	python3 tests/cases/accumulate_loop_bad/break_loop.py --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) \
+	    --out $(OWN)/accumulate_loop_bad/inputs
+	@$(call expect_failure,taskset -c $(OWN_CPUS) python3 scripts/check_accumulate_loop.py \
+	    --netlist $(OWN)/accumulate_loop_bad/inputs/netlist.v --spef $(FINAL_SPEF) \
+	    --sdc $(OWN)/accumulate_loop_bad/inputs/$(notdir $(SDC_FUNC)) $(TIMING_LIBS) --top $(TOP) \
+	    --out $(OWN)/accumulate_loop_bad/run --report $(OWN)/accumulate_loop_bad.txt,$(OWN)/accumulate_loop_bad.txt,tests/cases/accumulate_loop_bad/expected.txt)
+
+# ------------------------------------------------------------------------------
+# Threshold voltage mix
+# ------------------------------------------------------------------------------
+VT_CHECK = python3 scripts/check_vt_share.py $(foreach macro,$(MACROS),--macro $(macro))
+
+check-vt-share: | $(OWN)
+	$(VT_CHECK) --netlist $(FINAL_NETLIST) --report $(OWN)/vt_share.txt
+
+check-vt-share-bad: | $(OWN)
+	mkdir -p $(OWN)/vt_share_bad
+	python3 tests/cases/vt_share_bad/raise_slvt.py $(FINAL_NETLIST) $(OWN)/vt_share_bad/hbu.v
+	@$(call expect_failure,$(VT_CHECK) --netlist $(OWN)/vt_share_bad/hbu.v --report $(OWN)/vt_share_bad.txt,$(OWN)/vt_share_bad.txt,tests/cases/vt_share_bad/expected.txt)
