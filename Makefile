@@ -24,10 +24,10 @@ LIBERTY  := $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIBERTY := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-# The outline is fixed at RTL freeze: 515 rows give 53% of the core to the
-# placed cells, taps and macros (runs/03-rtl-freeze.rst). Left empty, the
-# floorplan is sized from the netlist instead.
-DIE_HEIGHT ?= 141.21
+# The outline is fixed at RTL freeze: 490 abutment pitches of 0.432 um give a
+# core of 514 rows, 53% of which the placed cells, taps and macros fill
+# (runs/06-abutment.rst). Left empty, the floorplan is sized from the netlist.
+DIE_WIDTH ?= 211.68
 UTILIZATION ?= 0.53
 
 include tools/tools.mk
@@ -57,7 +57,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json &: $(BUILD)/1_synth.v flow/floorplan.py
 	python3 flow/floorplan.py --netlist $< $(foreach lef,$(LEFS),--lef $(lef)) \
-	    --utilization $(UTILIZATION) $(if $(DIE_HEIGHT),--die-height $(DIE_HEIGHT)) \
+	    --utilization $(UTILIZATION) $(if $(DIE_WIDTH),--die-width $(DIE_WIDTH)) \
 	    --tcl $(BUILD)/floorplan_plan.tcl --json $(BUILD)/floorplan.json
 
 $(BUILD)/pins.tcl $(BUILD)/pins.json &: $(BUILD)/1_synth.v $(BUILD)/floorplan.json flow/pins.py
@@ -190,3 +190,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+include scripts/handoff.mk

@@ -16,6 +16,11 @@ CORE_MARGIN = 1.08
 ASPECT = 1.5
 CHANNEL_MIN = 10.0
 
+# Copies abut west to east, so the die width is a whole number of sites and of
+# M5 tracks (the south pins), or the pins of every other copy miss the top's
+# tracks. The least common multiple of 0.054 and 0.048 um is 0.432 um.
+ABUT_PITCH = 0.432
+
 # Back-to-back macros stay apart by more than the wide-metal spacing of M4
 # (0.072 um), because their obstructions cover M1 to M4 up to the edge.
 BACK_GAP = 0.2
@@ -82,8 +87,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=0.53)
-    parser.add_argument("--die-height", type=float, default=0.0,
-                        help="fixed die height in um; 0 sizes the die from the netlist")
+    parser.add_argument("--die-width", type=float, default=0.0,
+                        help="fixed die width in um; 0 sizes the die from the netlist")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -113,16 +118,20 @@ def main():
         sys.exit(f"floorplan: macros {sorted(macros)} do not match the row {sorted(planned)}")
 
     # Die and core
-    # The die is exactly 1.5:1 and the core lies on the row and site grid with
-    # an equal margin of 1.08 um (4 rows, 20 sites) on the south, west and north.
-    if args.die_height > 0:
-        rows = round((args.die_height - 2 * CORE_MARGIN) / ROW_HEIGHT)
+    # The die is exactly 1.5:1, its width on the abutment pitch. The core lies
+    # on the row and site grid with a margin of 1.08 um (4 rows, 20 sites) on
+    # the south and west, and at least that on the north and east.
+    if args.die_width > 0:
+        units = round(args.die_width / ABUT_PITCH)
+        if abs(units * ABUT_PITCH - args.die_width) > 1e-6:
+            sys.exit(f"floorplan: a die width of {args.die_width} um is off the {ABUT_PITCH} um pitch")
     else:
         needed = (cell_area + scan_area + macro_area) / args.utilization
         core_height = (-CORE_MARGIN + math.sqrt(CORE_MARGIN ** 2 + 4 * ASPECT * needed)) / (2 * ASPECT)
-        rows = math.ceil(core_height / ROW_HEIGHT)
-    die_height = round(rows * ROW_HEIGHT + 2 * CORE_MARGIN, 3)
-    die_width = round(ASPECT * die_height, 3)
+        units = math.ceil(ASPECT * (core_height + 2 * CORE_MARGIN) / ABUT_PITCH)
+    die_width = round(units * ABUT_PITCH, 3)
+    die_height = round(die_width / ASPECT, 3)
+    rows = math.floor((die_height - 2 * CORE_MARGIN) / ROW_HEIGHT + 1e-9)
     core = [CORE_MARGIN, CORE_MARGIN,
             round(CORE_MARGIN + snap_down(die_width - 2 * CORE_MARGIN, SITE_WIDTH), 3),
             round(CORE_MARGIN + rows * ROW_HEIGHT, 3)]

@@ -17,6 +17,9 @@ ASPECT = 1.5
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
 UTILIZATION = 53.0
+# Copies abut west to east: the die width is a whole number of sites and of M5
+# tracks, whose least common multiple is 0.432 um.
+ABUT_PITCH = 0.432
 UTILIZATION_TOLERANCE = 0.5
 MACRO_KEEP_OUT = 2.0
 CHANNEL_MIN = 10.0
@@ -25,7 +28,9 @@ MACRO_ORDER = ["u_topo0", "u_topo1", "u_pos0", "u_pos1", "u_pos2",
                "u_table", "u_acc0", "u_acc1", "u_acc2"]
 WEST_PORTS = ("west_flit", "west_valid", "west_credit")
 EAST_PORTS = ("east_flit", "east_valid", "east_credit")
-PASS_THROUGH = ("BUF", "HB", "INV")
+# Each scan output is gated with scan_en on pin B, so pin A of an AND2 passes
+# the chain. The shift simulation of the final netlist checks the gate.
+PASS_THROUGH = ("BUF", "HB", "INV", "AND2")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -156,8 +161,10 @@ def overlap(low_a, high_a, low_b, high_b):
 def check_outline(report, design, floorplan, masters):
     left, bottom, right, top = design["die"]
     width, height = right - left, top - bottom
-    report.check("outline", abs(width - ASPECT * height) < 0.0015,
-                 f"die {width:.3f} x {height:.3f} um, ratio {width / height:.4f}")
+    pitches = width / ABUT_PITCH
+    report.check("outline", abs(width - ASPECT * height) < 0.0015 and abs(pitches - round(pitches)) < 1e-6,
+                 f"die {width:.3f} x {height:.3f} um, ratio {width / height:.4f}, "
+                 f"{pitches:.2f} abutment pitches of {ABUT_PITCH} um")
 
     core = [min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"])]

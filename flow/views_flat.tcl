@@ -1,0 +1,63 @@
+# ==============================================================================
+# views_flat.tcl : flat link timing of two abutted copies
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set views    $::env(VIEWS_DIR)
+set corners  {ss tt ff}
+
+# ------------------------------------------------------------------------------
+# Cell libraries of every corner
+# ------------------------------------------------------------------------------
+define_corners {*}$corners
+foreach corner $corners {
+    set suffix [string toupper $corner]
+    foreach vt {LVT RVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
+    }
+    foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Two copies from the hand-off netlist and parasitics
+# ------------------------------------------------------------------------------
+read_verilog $views/hbu.v
+read_verilog $views/log/hbu_pair.v
+link_design hbu_pair
+read_spef -path u_west $views/hbu.spef
+read_spef -path u_east $views/hbu.spef
+
+# ------------------------------------------------------------------------------
+# Clock and derates
+# ------------------------------------------------------------------------------
+create_clock -name clk -period 941 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+set links [get_pins {u_east/west_flit[*] u_east/west_valid u_west/east_credit}]
+set report [open $views/log/link_flat.rpt w]
+foreach corner $corners {
+    set setup [get_property [lindex [find_timing_paths -through $links -path_delay max -corner $corner] 0] slack]
+    set hold  [get_property [lindex [find_timing_paths -through $links -path_delay min -corner $corner] 0] slack]
+    puts $report [format "%-4s setup slack %7.1f ps   hold slack %7.1f ps" $corner $setup $hold]
+}
+close $report
+foreach corner $corners {
+    report_checks -through $links -path_delay min_max -corner $corner -digits 1 >> $views/log/link_flat.rpt
+}
