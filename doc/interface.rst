@@ -52,7 +52,7 @@ The minimum input and output delays are 0. Inputs are driven by
 The six link ports are registered directly at the pin (port registers), and
 only buffers lie between a link pin and its register. ``rst_n`` is synchronous
 and active low. ``unit_id`` is a strap that must not change while ``rst_n`` is
-high. ``scan_en`` is 0 in mode ``func`` and 1 in mode ``shift``. Chain *i* runs
+high. It is registered once, like ``rst_n``, before the flit decode uses it. ``scan_en`` is 0 in mode ``func`` and 1 in mode ``shift``. Chain *i* runs
 from ``scan_in[i]`` to ``scan_out[i]``. In the RTL ``scan_out`` is tied low,
 and the chains exist only in the netlist.
 

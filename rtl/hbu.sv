@@ -21,6 +21,7 @@ module hbu
 
   logic                         reset_clk;
   logic                         reset;
+  logic [5:0]                   unit_id_q;
 
   logic                         pass_valid;
   logic [FLIT_BITS-1:0]         pass_flit;
@@ -145,8 +146,11 @@ module hbu
     .gated_clk   (reset_clk)
   );
 
+  // The strap is registered with the reset, so no path runs from the pin
+  // through the flit decode into the queues.
   always_ff @(posedge reset_clk) begin
-    reset <= !rst_n;
+    reset     <= !rst_n;
+    unit_id_q <= unit_id;
   end
 
   assign scan_out = '0;
@@ -158,7 +162,7 @@ module hbu
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .unit_id       (unit_id),
+    .unit_id       (unit_id_q),
     .west_flit     (west_flit),
     .west_valid    (west_valid),
     .west_credit   (west_credit),
@@ -467,7 +471,7 @@ module hbu
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
-    .unit_id             (unit_id),
+    .unit_id             (unit_id_q),
     .clearing            (clearing),
     .clear_done          (clear_done),
     .start               (drain_start),
