@@ -12,13 +12,13 @@ parameter ``INTERVAL`` was changed in a copy of ``rtl/hbu_pkg.sv`` for 3 and 4.
 The force pipeline was also synthesized alone. The table below gives the
 counts.
 
-========  ==============  ===========  ===================  ===============
+========  ==============  ===========  ====================  ===============
 INTERVAL  Cells (top)     Registers    Force pipeline cells  Multipliers
-========  ==============  ===========  ===================  ===============
-2         43,579          9,559        32,691               24
-3         38,879          8,444        27,467               20
-4         37,699          8,024        26,616               20
-========  ==============  ===========  ===================  ===============
+========  ==============  ===========  ====================  ===============
+2         43,579          9,559        32,691                24
+3         38,879          8,444        27,467                20
+4         37,699          8,024        26,616                20
+========  ==============  ===========  ====================  ===============
 
 Placement adds taps, repair buffers and the scan swap, which took INTERVAL 2
 from 43,579 cells to 45,946 placed cells (run 2). INTERVAL 2 is therefore the

@@ -18,6 +18,8 @@ Run   Stage reached               Commit       WNS (ps)  TNS (ps)  Hold      Ove
 3     routed, whole sign-off      ``c8014ed``  +32.5     0         +6.0      0         0      50,800      7,984.8
 4     supply feed, grid           ``c8014ed``  +34.5     0         +5.2      0         0      50,867      8,006.5
 5     frozen outline, sign-off    ``76dda91``  +19.8     0         +11.1     0         0      51,904      8,069.0
+6     abutment pitch, sign-off    ``eb7a0c2``  -3.6      -3.6      +10.0     0         0      --          8,054.3
+7     strap register, sign-off    ``545b49b``  +14.2     0         +11.8     0         0      52,482      8,141.8
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 
 Area is the standard-cell area in um2. Hold of run 2 is taken with an ideal
@@ -32,3 +34,5 @@ Records:
 * ``03-first-route.rst``: first routed layout, macro slot spacing, first sign-off
 * ``04-supply-feed.rst``: bump feed points and the stronger upper grid
 * ``05-rtl-freeze.rst``: RTL freeze, the 53% outline and the recorded sign-off
+* ``06-abutment.rst``: gated scan outputs, the die width on the abutment pitch
+* ``07-strap-register.rst``: registered ``unit_id``, SIGNOFF PASS

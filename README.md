@@ -11,45 +11,47 @@ hardened as one flat ASAP7 macro, level and top module `hbu`, at 1.0625 GHz
 
 ![Routed layout of hbu](doc/figures/hbu_routed.png)
 
-The picture shows the routed design of run 5: the nine SRAM macros in one row
+The picture shows the routed design of run 7: the nine SRAM macros in one row
 along the north edge, with a channel at every pin edge, the link pins in the
 southern part of the west and east edges, and clock, reset and scan pins on
 the south edge.
 
 ## Status
 
-The RTL is frozen at commit `76dda91`, and the outline with it. The whole
-sign-off (`signoff run signoff/hbu.toml`) on the layout built from a clean
-folder at that commit passed every check, and its figures are recorded in
-`runs/signoff.csv`. That run still listed the record of figures as open, so
-the verdict SIGNOFF PASS itself has not been printed yet, and the project's
-own scripts for scan shift and four-state reset are not yet in `make
-signoff`. The block is therefore not yet declared signed off.
+The block is signed off at its targets. `make signoff` on commit `545b49b`
+rebuilt it from an empty build folder to GDS, and the sign-off command printed
+`SIGNOFF PASS hbu: 28 passed` (run 7, `runs/07-strap-register.rst`). The
+project's own checks of the final netlist passed, and each rejected its faulty
+input. The RTL was frozen at `76dda91`. It changed once since, at `545b49b`,
+where a sign-off setup miss of 3.6 ps on the `unit_id` strap led to a register
+on that input. SRAM timing, power and drop rest on typical-only macro views,
+so those figures are estimates.
 
 The table below gives the targets of the specification against the measured
-results. Figures marked run 5 come from sign-off's report of that run, on
-commit `76dda91`. Bench figures come from the workload run of the testbench.
+results of run 7. Bench figures come from the workload run of the testbench.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +19.8 ps (TT +152.1, FF +217.3) | 5 |
-| Setup in shift, 10 ns | slack >= 0 | +4,559 ps at SS | 5 |
-| Hold at SS, TT, FF | slack >= 0 | +35.9, +22.8, +11.1 ps | 5 |
-| Port budgets, link ports | 376 ps in and out | met (sign-off sdc and slack) | 5 |
-| Port skew at port registers | 5% or 30 ps of the mean | 11.4 ps | 5 |
-| Workload list, 512 triplets | under 1,100 cycles (549.5 intervals) | 1,075 cycles (537.5 intervals) | bench |
-| Sustained rate, repeated donor | 1 triplet per interval | (1,075 - 563) / (256 x 2) = 1.0 | bench |
-| Pass-through, west to east port register | at most 4 cycles | 3 cycles | bench |
-| Initiation interval | 2 to 4 | 2 | bench |
-| Bit-exact forces against the model | every flit | every flit of 7 cases | bench |
-| Placed cells | about 50,000 | 51,904 final, no fill | 5 |
-| Utilization at RTL freeze | 53% | 52.96% placed | 5 |
-| Outline | 1.5:1, long west to east | die 211.815 x 141.21 um | 5 |
-| SLVT share of cells | at most 25% | 0% | 5 |
-| Static IR drop per rail | 2% | 1.18% (estimate: typical-only SRAM views) | 5 |
-| Power at TT, workload | none | 56.0 mW, 44.2 mW in macros (estimate) | 5 |
-| DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) | 5 |
-| Routing layers | M1 to M7 signals | M2 to M7, 0 router violations | 5 |
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +14.2 ps (TT +265.7, FF +332.9) |
+| Setup in shift, 10 ns | slack >= 0 | +4,723 ps at SS |
+| Hold at SS, TT, FF | slack >= 0 | +37.2, +21.9, +11.8 ps |
+| Port budgets, link ports | 376 ps in and out | met |
+| Port skew at port registers | 5% or 30 ps of the mean | 7.7 ps |
+| Workload list, 512 triplets | under 1,100 cycles (549.5 intervals) | 1,075 cycles (537.5 intervals) |
+| Sustained rate, repeated donor | 1 triplet per interval | (1,075 - 563) / (256 x 2) = 1.0 |
+| Pass-through, west to east port register | at most 4 cycles | 3 cycles |
+| Initiation interval | 2 to 4 | 2 |
+| Bit-exact forces against the model | every flit | every flit of 7 cases |
+| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst slack +93.4 ps |
+| Placed cells | about 50,000 | 52,482 final, no fill |
+| Utilization at RTL freeze | 53% | 53.02% placed |
+| Outline | 1.5:1, long west to east | die 211.68 x 141.12 um (29,872 um2) |
+| SLVT share of cells | at most 25% | 0% |
+| Static IR drop per rail | 2% | 1.17% (estimate) |
+| Power at TT, workload | none | 56.2 mW, 44.2 mW in macros (estimate) |
+| DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) |
+| Routing layers | M1 to M7 signals | M2 to M7, 0 router violations |
+| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, shift simulated |
 
 ## Use
 
@@ -73,12 +75,19 @@ floorplan and scan check (also on a bad floorplan, which it must reject).
 36 GB of memory). Other targets are `synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `gds`, `picture`, `equivalence`, `early` and `clean`.
 Results go to `build/hbu`, and sign-off's reports to `build/signoff/hbu`.
+`make signoff` then runs the project's own checks of the final netlist (scan
+shift through every chain, four-state reset, the one-cycle accumulate loop,
+SLVT share), each also on a faulty input that it must reject.
+
+`make handoff` writes the views for chip integration into `build/views`: GDS,
+LEF abstract, Liberty models at SS, TT and FF, netlists, SPEF and the SDC of
+the port budgets. `doc/integration.rst` gives the integration notes.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, layout picture |
+| `doc/` | specification, interface, integration notes, design review, layout picture |
 | `model/` | bit-exact reference model and the test case generator |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
@@ -86,7 +95,7 @@ Results go to `build/hbu`, and sign-off's reports to `build/signoff/hbu`.
 | `tests/` | generated cases, unit benches, model self-test, bad floorplan |
 | `constraints/` | SDC of modes `func` and `shift` |
 | `flow/` | floorplan, pins, power grid, scan, placement and report scripts |
-| `scripts/` | floorplan and scan check |
+| `scripts/` | floorplan check, own checks of the final netlist, hand-off targets |
 | `tools/` | tool commands, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table and records of the runs |
