@@ -769,12 +769,17 @@ core area at 53% utilization                               about 27,780 um2
 core at 1.5:1                                              about 204 x 136 um
 =========================================================  ==================
 
-The die itself is exactly 1.5:1, and the core lies inside it with its edges on
-the site grid (0.054 um) horizontally and on the row grid (0.27 um)
-vertically, with a margin of 1.08 um (20 sites, 4 rows) on the south, west and
-north. The outline was fixed at RTL freeze from the measured area of the
-placed design, which holds the standard cells after repair, the taps and the
-macros. The derivation is given in the table below.
+The die itself is exactly 1.5:1. Copies abut west to east, so the die width
+is a whole number of sites (0.054 um) and of M5 tracks (0.048 um), on which
+the south pins lie, or the pins of every other copy miss the tracks of the
+chip. The least common multiple of the two, 0.432 um, is the abutment pitch.
+The core lies inside the die on the site grid horizontally and on the row grid
+(0.27 um) vertically, with a margin of 1.08 um (20 sites, 4 rows) on the south
+and west, and at least that on the north and east.
+
+The outline was fixed at RTL freeze from the measured area of the placed
+design, which holds the standard cells after repair, the taps and the macros.
+The derivation is given in the table below.
 
 =========================================================  ==================
 Item                                                       Value
@@ -782,12 +787,18 @@ Item                                                       Value
 placed cells and taps, first placement                     7,709 um2
 macros                                                     7,724.6 um2
 core area for 53%                                          29,120 um2
-rows                                                       515
-core                                                       209.628 x 139.050 um
-die                                                        211.815 x 141.210 um
-die area                                                   29,910 um2
-placed utilization on the frozen outline                   52.96%
+die width, 490 abutment pitches                            211.680 um
+die height, at 1.5:1                                       141.120 um
+die area                                                   29,872 um2
+rows                                                       514
+core                                                       209.520 x 138.780 um
+placed utilization on this outline                         53.02%
 =========================================================  ==================
+
+A die of 211.815 x 141.21 um (515 rows) was used first and gave 52.96%, but
+its width is 4,412.8 M5 tracks, and a trial route of two abutted copies found
+no access to the south pins of the second one. The die was then set to the
+nearest width on the abutment pitch.
 
 12.2  Macro row
 ---------------
@@ -828,7 +839,7 @@ total                                        208.88
 ========  ====================  ===========  ==========
 
 The plan needs a channel of at least 10 um, which gives a row of 193.76 um.
-On the frozen core of 209.628 um each channel is 12.42 um, and the last one
+On the frozen core of 209.52 um each channel is 12.42 um, and the last one
 takes what snapping to the site grid leaves, so that ``u_acc2`` ends on the
 east edge of the core. The row is 84 um deep at the accumulators and 42 um
 elsewhere, which leaves a band of about 55 um south of the accumulators and
