@@ -44,3 +44,9 @@ Static drop                    1.17%
 Estimates: SRAM timing and power rest on typical-only views with a 10% derate.
 The SRAMs are black boxes in the GDS, DRC and LVS. DRC ran on the windows that
 sign-off draws, not on the whole die.
+
+A second ``signoff run signoff/hbu.toml`` on the same layout, without
+``--record``, held the figures to ``runs/signoff.csv`` and printed::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -20,7 +20,9 @@ the south edge.
 
 The block is signed off at its targets. `make signoff` on commit `545b49b`
 rebuilt it from an empty build folder to GDS, and the sign-off command printed
-`SIGNOFF PASS hbu: 28 passed` (run 7, `runs/07-strap-register.rst`). The
+`SIGNOFF PASS hbu: 28 passed` (run 7, `runs/07-strap-register.rst`), with
+`--record`. A second run of the command on the same layout, which also holds
+the figures to `runs/signoff.csv`, printed `SIGNOFF PASS hbu: 29 passed`. The
 project's own checks of the final netlist passed, and each rejected its faulty
 input. The RTL was frozen at `76dda91`. It changed once since, at `545b49b`,
 where a sign-off setup miss of 3.6 ps on the `unit_id` strap led to a register
