@@ -59,14 +59,14 @@ link_design hbu_pair
 # Both copies get the clock edge at the same time, so the slack below is what
 # the top's tree may spend on skew between neighbours. The clock must be
 # propagated, because with an ideal clock the timer takes the block's insertion
-# delay out of the arcs and reads the link about 40 ps better.
+# delay out of the arcs and reads the link 22 to 40 ps better.
 create_clock -name clk -period 941 [get_ports clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
 # The top derates the model cells as it does every other cell. Without that the
-# models read the link up to 22 ps better than flat timing.
+# models read the link up to 25 ps better than flat timing.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 

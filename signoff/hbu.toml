@@ -53,7 +53,8 @@ reason = "the scan chains are stitched after global placement, so the RTL ties s
 # Power
 # -----------------------------------------------------------------------------
 # The chip above feeds the block through micro-bumps of 16 um on a pitch of
-# 43.2 by 45.8 um, centered on the die, with VDD and VSS in a checkerboard.
+# 43.2 by 45.8 um, starting 18.29 um east and 24.0 um north of the die's
+# south-west corner, with VDD and VSS in a checkerboard.
 # That is the usual micro-bump pitch, and every bump over the block carries
 # a supply, because its links leave by abutment. Each bump feeds the M9
 # straps of its own net that lie under it, at four points along each strap.

@@ -1,0 +1,338 @@
+.. =============================================================================
+.. integration.rst : hand-off views and integration notes of the HBU
+.. =============================================================================
+
+=====================
+HBU integration notes
+=====================
+
+
+1  Design
+=========
+
+The hydrogen-bond force unit (HBU) is delivered as one flat hard macro, cell
+``hbu``, in the ASAP7 kit. It runs at 941 ps (1.0625 GHz) at SS (0.63 V,
+100 C), and it contains about 50,000 placed cells and nine SRAM macros. The
+chip places 48 copies in four rows of 12. The copies of a row stand side by
+side from west to east, so that the east link of each copy meets the west link
+of its east neighbour. What the unit does and what is seen at its pins are
+given in *HBU specification* and *HBU interface*.
+
+The hand-off views are built by ``make handoff`` from the layout that passed
+sign-off, and they are listed in Section 7. Figures marked as estimates rest
+on the SRAM macros' typical-only views.
+
+
+2  Outline and pins
+===================
+
+2.1  Outline
+------------
+
+The block is a rectangle of 211.68 by 141.12 um (1.5:1), with its origin at
+the south-west corner. The core and the macro row inside it are given in *HBU
+specification*, Section 12. Every metal layer from M1 to M9 is used inside the
+outline, so the abstract blocks each of them over the whole block, and the top
+can neither place cells nor route wires over it.
+
+2.2  Signal pins
+----------------
+
+The signal pins are placed as given in the table below. Each pin shape is
+0.024 um wide and reaches 0.084 um into the block from its edge.
+
+==============================================  ======  =====  ==================================
+Pins                                            Edge    Layer  Position (um)
+==============================================  ======  =====  ==================================
+``west_credit``, ``east_credit``                west,   M4     y = 3.996
+                                                east
+``west_valid``, ``east_valid``                  west,   M4     y = 4.428
+                                                east
+``west_flit[i]``, ``east_flit[i]``              west,   M4     y = 4.860 + 0.432 i, up to 59.724
+                                                east
+``scan_in[i]``                                  south   M5     x as in Section 6
+``scan_out[i]``                                 south   M5     0.48 east of ``scan_in[i]``
+``rst_n``                                       south   M5     x = 103.932
+``unit_id[k]``                                  south   M5     x = 104.412 + 0.48 k
+``clk``                                         south   M5     x = 107.292
+``scan_en``                                     south   M5     x = 107.772
+==============================================  ======  =====  ==================================
+
+The west pins lie at x = 0 and the east pins at x = 211.68. Each west link
+pin has the height of its east counterpart (*HBU specification*, Section 13),
+so the link pins of neighbouring copies face each other.
+
+2.3  Supply pins
+----------------
+
+VDD and VSS are drawn as M9 straps 2 um wide, which run north to south from
+y = 1.071 to y = 139.869 um. These straps are the supply pins of the abstract.
+The two nets alternate every 3.24 um, as given in the table below.
+
+=====  ======  ==============================
+Net    Straps  Centre x (um)
+=====  ======  ==============================
+VSS    33      2.70 + 6.48 k, k = 0 to 32
+VDD    32      5.94 + 6.48 k, k = 0 to 31
+=====  ======  ==============================
+
+
+3  Abutment
+===========
+
+3.1  Rows
+---------
+
+The copies of a row are placed in orientation R0 at one height, abutted at a
+pitch of 211.68 um (Section 3.3). Each link port is registered at the pin on
+both sides (*HBU interface*, Section 1), so the path between neighbours holds
+a register at each end and buffers only. At the ends of a row the top connects the west
+link of the first copy and the east link of the last copy to its own logic,
+which must meet the budgets of Section 4.1.
+
+3.2  Reset and unit_id
+----------------------
+
+Every unit of a row must receive the same reset. The releases of two
+neighbours may differ by at most 8 cycles, and ``rst_n`` must stay low for at
+least 16 cycles. Both rules are derived in *HBU specification*, Section 3.2,
+and a unit reset alone leaves its row short of credits (Section 3.4 of that
+document).
+
+Each copy's ``unit_id`` is tied to a constant at the top. The value must be
+unique on the chip, and it must not change while ``rst_n`` is high. Inside
+the block it is registered once, like ``rst_n``. A position or configuration
+flit is taken by the first copy of the row whose ``unit_id`` matches, so a copy
+whose value is repeated further west never receives its flits.
+
+3.3  Track grid
+---------------
+
+The chip's M5 tracks lie 48 nm apart in x, and its sites 54 nm. The block is
+211.68 um wide, which is 490 times the least common multiple of the two
+(0.432 um), so every copy of an abutted row lands on the same M5 track grid
+and site grid as the first, and the south pins of every copy lie on M5
+tracks. The link pins lie on M4 tracks at the same heights in every copy.
+This holds when the first copy of a row has its origin on a site and on a
+multiple of 48 nm from the origin of the M5 tracks in x and of the M4 tracks
+in y. The reason for the width is given in *HBU specification*, Section 12.1.
+
+Two copies were routed at this pitch from the abstract, in orientation R0
+with the west copy at (20.304, 19.968) um. Every port of the pair was placed
+on the edges of a die around them, and the signals were routed on M2 to M7.
+The router reached all 301 signal pins of each copy and ended with 0
+violations, and a trace of the routed shapes found every net connected. The
+130 link nets between the copies got no wire. The east pin of the west copy
+and the west pin of the east copy share an edge of 0.024 um on M4 at the
+abutment line, so each link pin pair is joined by abutment alone.
+
+
+4  Timing at the ports
+======================
+
+4.1  Budgets
+------------
+
+The block was closed against the port budgets of *HBU interface*, Section 1,
+counted from the mean clock arrival at its registers. On the link ports, 376 ps
+of the period is left outside the block, which covers the neighbour's own path
+between its port register and the pin. Every other port has 50% of the period.
+``rst_n`` and ``unit_id`` each reach one register inside the block, so their
+paths end at the register next to the pin.
+The file ``hbu.sdc`` holds these constraints as the block was signed off, with
+the register that stands for the mean arrival named, so the block can be timed
+alone from ``hbu.v`` and ``hbu.spef``.
+
+4.2  Link between neighbours
+----------------------------
+
+Between two copies of a row, the link is timed directly from the models. Two
+copies were timed with one clock edge at both ``clk`` pins, 28 ps of setup and
+8 ps of hold uncertainty, and the top's derates of 5% applied to the model
+cells. The same pair was timed flat from ``hbu.v`` and ``hbu.spef`` with the
+block's own derates. The worst link paths of both directions are given in the
+table below.
+
+======  ==================  =================  ==================  =================
+Corner  Setup, models (ps)  Hold, models (ps)  Setup, flat (ps)    Hold, flat (ps)
+======  ==================  =================  ==================  =================
+SS      489.1               183.4              491.0               177.9
+TT      629.1               125.1              631.1               118.7
+FF      702.6               87.4               704.3               82.9
+======  ==================  =================  ==================  =================
+
+The models read hold up to 6.4 ps better than flat timing, so the limit on
+skew is taken from the flat figures. The clock pins of two neighbours may
+differ by at most 82 ps at FF, in either direction, before hold fails on the
+link. The models must be timed with a propagated clock and with the top's
+derate on the model cells. With an ideal clock the timer takes the block's
+insertion delay out of the arcs and reads 22 to 40 ps more slack, and without
+the derate the models read up to 25 ps more slack than flat timing.
+
+4.3  Clock latency
+------------------
+
+The top's clock tree must allow for the block's insertion delay, which the
+models carry as clock tree path tables. The mean clock arrival at the
+registers is given in the table below. The sign-off constraints drive ``clk``
+with ``BUFx4_ASAP7_75t_L``, which the models leave to the top's own driver.
+The column with the buffer gives sign-off's figures, which the session that
+writes the models repeats within 0.7 ps, and the column without it comes from
+that session.
+
+======  ======================  ==========================  =======================
+Corner  Mean, no driver (ps)    Mean, BUFx4 on clk (ps)     Models, min to max (ps)
+======  ======================  ==========================  =======================
+SS      250.8                   277.8                       232.7 to 272.2
+TT      184.8                   201.4                       171.6 to 198.5
+FF      147.5                   158.3                       137.1 to 159.7
+======  ======================  ==========================  =======================
+
+The last column gives the models' insertion delay without derates, for a
+rising clock with no slew at the ``clk`` pin, from the earliest clock pin to
+the latest. Sign-off measured a clock skew of 24.9 ps, and of 7.7 ps over the
+port registers at SS.
+
+
+5  Power
+========
+
+5.1  Bumps
+----------
+
+The chip feeds the M9 straps from micro-bumps of 16 um on a checkerboard of
+VDD and VSS with a pitch of 43.2 by 45.8 um. The static IR analysis of the
+block assumed five columns by three rows of bumps over each copy, centred at
+x = 18.29 + 43.2 k and y = 24.0 + 45.8 j um from the copy's origin (k = 0 to
+4, j = 0 to 2). A bump carries VDD where k + j is even and VSS elsewhere,
+which gives 8 VDD and 7 VSS bumps. Each bump feeds every strap of its own net
+that lies wholly under it, at four points 4 um apart along the strap.
+
+On the die of 211.68 by 141.12 um the outer bumps end 10.29 um inside the
+west edge, 12.59 um inside the east edge, 16.0 um inside the south edge and
+17.52 um inside the north edge. The block is exactly 4.9 bump pitches wide, so a bump array of
+this pitch across the row shifts by 4.32 um against the straps from one copy
+to the next. Where the chip's bumps differ from the pattern above, the drop
+must be analysed again with the chip's positions.
+
+5.2  Drop and power
+-------------------
+
+The figures of the block are given in the table below. They were measured by
+sign-off on the layout of run 7, from which the views are built, and the
+power is an estimate.
+
+===================================  ======================
+Item                                 Value
+===================================  ======================
+static drop, VDD                     0.82%
+static drop, VSS                     1.17%
+left to the chip's grid, VDD         1.18%
+left to the chip's grid, VSS         0.83%
+power at TT on the workload          56.2 mW
+of which the SRAM macros             44.2 mW
+48 copies                            2.70 W
+===================================  ======================
+
+The drops of the block and of the chip's grid above it add, so the chip's
+share is what the block leaves of the 2% limit per rail. The drop analysis took
+the SRAM macros at full rate (*HBU specification*, Section 14) and the standard
+cells with the activity of the testbench's workload run. The worst drop of
+each rail lies in the north-west of the block, at (10.9, 127.4) um on VSS and
+at (33.0, 114.2) um on VDD.
+
+
+6  Scan
+=======
+
+The block has 16 scan chains, and chain *i* runs from ``scan_in[i]`` to
+``scan_out[i]``. Shift runs in mode ``shift`` at 100 MHz with ``scan_en``
+held at 1, and capture runs in mode ``func`` with ``scan_en`` at 0. The scan
+flop of the kit has only an inverted output, so every stage inverts, and a
+chain of odd length returns its input inverted. Each ``scan_out`` pin is
+driven through an AND2 gate with ``scan_en``, so it reads 0 in mode ``func``.
+The chains are listed in the table below.
+
+=====  ===================  ======  ==========
+Chain  ``scan_in`` x (um)   Flops   Output
+=====  ===================  ======  ==========
+0      7.404                597     inverted
+1      20.460               598     true
+2      33.564               598     true
+3      46.668               598     true
+4      59.772               598     true
+5      72.876               597     inverted
+6      85.980               598     true
+7      99.036               598     true
+8      112.140              598     true
+9      125.244              598     true
+10     138.348              597     inverted
+11     151.452              598     true
+12     164.508              598     true
+13     177.612              598     true
+14     190.716              598     true
+15     203.820              598     true
+=====  ===================  ======  ==========
+
+The SRAM macros are not scanned. The models leave ``scan_en`` free, so they
+carry the arcs of both modes, and the top selects the mode by case analysis
+on its own ``scan_en`` source.
+
+
+7  Hand-off views
+=================
+
+The views are written to ``build/views`` by ``make handoff``, from the final
+layout in the build folder (``BUILD``, by default ``build/hbu``). The target
+builds the layout first where it is out of date. Each timing model is written
+in a session that loads only its own corner, because with several corners
+loaded every model was seen to take the clock-to-output of the slow one. The
+constraints of the models set no driving cell, since the model would count the
+driver of ``clk`` into every arc. The views are given in the table below.
+
+================  ===============  ==========================================  ==========================================
+File              Corner           Use                                         Made by
+================  ===============  ==========================================  ==========================================
+``hbu.gds``       all              layout for the chip's GDS                   copy of the flow's merged GDS
+``hbu.lef``       all              abstract for floorplan and routing          ``write_abstract_lef``, every used layer
+                                                                               blocked over the block
+``hbu_ss.lib``    SS, 0.63 V,      setup at the top                            ``write_timing_model`` at SS alone
+                  100 C
+``hbu_tt.lib``    TT, 0.7 V,       power and typical timing                    ``write_timing_model`` at TT alone
+                  25 C
+``hbu_ff.lib``    FF, 0.77 V,      hold at the top                             ``write_timing_model`` at FF alone
+                  0 C
+``hbu.v``         all              simulation and timing, without fill and     ``write_verilog`` of the final layout
+                                   taps
+``hbu_pg.v``      all              LVS, every cell with its supply pins        ``write_verilog`` with supplies
+``hbu.spef``      all              flat timing at the top                      the flow's extraction
+``hbu.sdc``       mode ``func``    the block's port budgets                    ``write_sdc`` of the signed-off
+                                                                               constraints
+``manifest.txt``                   size and SHA-256 of each view, the source   ``make handoff``
+                                   commit and the layout's checksum
+================  ===============  ==========================================  ==========================================
+
+The kit has one set of extraction rules, so one SPEF serves every corner.
+``make views`` also times the link between two copies from the models and
+flat (Section 4.2) and writes the mean clock arrival at each corner
+(Section 4.3), in ``build/views/log``. None of the views is kept in the
+repository.
+
+
+8  Not included or not checked
+==============================
+
+The following is not part of the views or was not checked.
+
+* The SRAM macros are empty cells in the GDS, because the kit has no layout
+  for them, and LVS treats them as black boxes.
+* The timing and power of the SRAM macros come from typical-only views with a
+  10% derate, so every figure that includes them is an estimate.
+* The models were compared with flat timing on the link paths only. The paths
+  of ``rst_n``, ``unit_id`` and the scan ports were not compared.
+* The abstract was tried at the top only for two copies in orientation R0, in
+  the trial route of Section 3.3, which routed signals alone and left the
+  supply straps unconnected.
+* The abstract has no antenna figures, because the kit has no antenna rules.
+* The abstract and the models are judged by sign-off only at the top, where
+  the block is a macro.
