@@ -70,3 +70,9 @@ max = 4
 figure = "bench_interval"
 min = 2
 max = 4
+
+# Outline fixed at RTL freeze: 211.68 x 141.12 um, 1.5:1, for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29872.0
+max = 29872.5
