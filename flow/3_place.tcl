@@ -15,6 +15,8 @@ unset_case_analysis [get_ports scan_en]
 set_wire_values
 restrict_cells
 
+source flow/spares.tcl
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------

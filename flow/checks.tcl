@@ -51,10 +51,31 @@ foreach supply {VDD VSS} {
 # ------------------------------------------------------------------------------
 # Constraint coverage
 # ------------------------------------------------------------------------------
+# Spare flops have their clock pin tied low and no timing paths, so the
+# unclocked pins of spare_* instances are struck from the findings. Any other
+# line of a section keeps the whole section.
 check_setup -verbose > $build/${stage}_check_setup.rpt
 set report [open $build/${stage}_check_setup.rpt]
-set findings [string trim [read $report]]
+set sections {}
+foreach line [split [read $report] "\n"] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![string match " *" $line]} {
+        lappend sections [list $line]
+    } elseif {![llength $sections]} {
+        lappend sections [list $line]
+    } elseif {![string match "spare_*/CLK" [string trim $line]]} {
+        lset sections end [concat [lindex $sections end] [list $line]]
+    }
+}
 close $report
-if {$findings ne ""} {
+set findings {}
+foreach section $sections {
+    if {[llength $section] > 1 || ![string match "Warning: There are * unclocked register/latch pins." [lindex $section 0]]} {
+        lappend findings {*}$section
+    }
+}
+if {[llength $findings]} {
     error "checks: the constraints leave gaps, see ${stage}_check_setup.rpt"
 }

@@ -17,6 +17,9 @@ REPEATERS = ("BUF", "HB", "INV", "CKINV")
 GATES = ("AND2",)
 INVERTERS = ("INV", "CKINV")
 NON_SCAN = ("DFF", "DHL", "DLL", "ASYNC")
+# Spare flops of the ECO groups have their clock and data tied low and belong
+# to no chain until an ECO uses them, so they are counted apart by name.
+SPARE_PREFIX = "spare_"
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(?:SL|L|R)$")
 KEYWORDS = ("module", "endmodule", "input", "output", "inout", "wire")
 
@@ -235,8 +238,12 @@ def prepare(args):
     drivers, loads = connectivity(instances, outputs)
 
     chains, scan_flops, reached = trace_chains(instances, loads)
-    non_scan = sorted(name for name, (master, _) in instances.items() if master.startswith(NON_SCAN))
+    non_scan = sorted(name for name, (master, _) in instances.items()
+                      if master.startswith(NON_SCAN) and not name.startswith(SPARE_PREFIX))
+    spares = sorted(name for name, (master, _) in instances.items()
+                    if master.startswith(NON_SCAN) and name.startswith(SPARE_PREFIX))
     state.update({
+        "spare_flops": len(spares),
         "chains": chains,
         "scan_flops": len(scan_flops),
         "reached": len(reached),
@@ -313,7 +320,8 @@ def judge(args):
                f"{state['reached']} of {state['scan_flops']} scan flops on a chain, each on one")
         report("full scan", state["non_scan_count"] == 0,
                f"{state['non_scan_count']} flops without scan" +
-               (f", such as {state['non_scan'][0]}" if state["non_scan"] else ""))
+               (f", such as {state['non_scan'][0]}" if state["non_scan"] else "") +
+               f"; {state.get('spare_flops', 0)} spare flops ({SPARE_PREFIX}*) left out")
         report("scan enable", not state["wrong_enables"],
                "; ".join(state["wrong_enables"][:3]) if state["wrong_enables"] else
                "every scan flop and clock gate takes SE from scan_en")
