@@ -48,6 +48,8 @@ repair_timing -hold -hold_margin 12
 detailed_placement
 global_connect
 
+source flow/decap.tcl
+
 # ------------------------------------------------------------------------------
 # Checks and reports
 # ------------------------------------------------------------------------------
