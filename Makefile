@@ -33,8 +33,9 @@ UTILIZATION ?= 0.53
 include tools/tools.mk
 include scripts/own_checks.mk
 
-.PHONY: all synth floorplan place cts route final gds picture final-picture equivalence early \
-        signoff signoff-bench check-floorplan check-floorplan-bad ci clean
+.PHONY: all synth floorplan place cts route final gds picture final-picture module-picture \
+        power-sources check-power-sources equivalence early signoff signoff-bench check-floorplan \
+        check-floorplan-bad ci clean
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -69,6 +70,18 @@ FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/setup.tcl flow/floorplan.tcl flow
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/floorplan_plan.tcl $(BUILD)/pins.tcl $(FLOORPLAN_SCRIPTS)
 	$(call run_layout,2_floorplan)
+
+# The feed points of the IR analysis lie under the bumps of the chip above and
+# follow the outline. check-power-sources fails when the committed list is not
+# the one that the floorplan gives.
+POWER_SOURCES := signoff/hbu.power.toml
+
+power-sources: $(BUILD)/2_floorplan.odb
+	python3 scripts/bump_sources.py --def $(BUILD)/2_floorplan.def --output $(POWER_SOURCES)
+
+check-power-sources: $(BUILD)/2_floorplan.odb
+	python3 scripts/bump_sources.py --def $(BUILD)/2_floorplan.def --output $(BUILD)/hbu.power.toml
+	diff -u $(POWER_SOURCES) $(BUILD)/hbu.power.toml
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -134,6 +147,15 @@ picture: $(BUILD)/3_place.png
 
 final-picture: $(BUILD)/6_final.png
 
+module-picture: $(BUILD)/3_place_modules.png
+
+# KLayout's Python module draws the placement with one colour a module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/3_place_modules.png: $(BUILD)/3_place.odb flow/module_picture.py
+	$(KLAYOUT_PYTHON) flow/module_picture.py --def $(BUILD)/3_place.def \
+	    $(foreach lef,$(LEFS),--lef $(lef)) --output $@
+
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	BUILD_DIR=$(BUILD) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
@@ -156,7 +178,7 @@ signoff-bench:
 # Every stage is built again from the sources, then every check runs.
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds final-picture check-floorplan
+	$(MAKE) gds final-picture module-picture check-floorplan check-power-sources
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks own-checks-bad
 
@@ -175,7 +197,7 @@ check-floorplan-bad: | $(BUILD)
 	done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "faulty floorplan caught on $$(wc -l < $(BAD_FLOORPLAN)/expected.txt) checks"
 
-CI_STEPS := signoff-bench place equivalence early check-floorplan check-floorplan-bad
+CI_STEPS := signoff-bench place equivalence early check-floorplan check-floorplan-bad check-power-sources
 
 # Every step runs, also after a failure, so one run shows all that fails.
 ci:

@@ -20,7 +20,7 @@ restrict_cells
 # ------------------------------------------------------------------------------
 # Signals stay on M2 to M7, and M8 and M9 carry only the supplies.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $build/5_congestion.rpt
+global_route -verbose -congestion_report_file $build/5_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Repair on global routes
