@@ -2,6 +2,7 @@
 # Makefile : build, layout and checks of hbu
 # ==============================================================================
 
+SHELL    := /bin/bash
 TOP      := hbu
 BUILD    ?= build/hbu
 RTL      ?= rtl/hbu_pkg.sv $(filter-out rtl/hbu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -35,7 +36,7 @@ include scripts/own_checks.mk
 
 .PHONY: all synth floorplan place cts route final gds picture final-picture module-picture \
         power-sources check-power-sources equivalence early signoff signoff-bench check-floorplan \
-        check-floorplan-bad ci clean
+        check-floorplan-bad ci clean release
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -182,6 +183,16 @@ signoff:
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks own-checks-bad
 
+# The release run is one sign-off run with the release bars, on a layout built
+# from the sources into an empty folder, then the hand-off views and their
+# checks. Its log is build/release.log.
+release:
+	mkdir -p build
+	{ git describe --always --dirty; \
+	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release && \
+	  $(MAKE) --no-print-directory handoff check-views check-views-bad; } 2>&1 | tee build/release.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef $(lef))
 BAD_FLOORPLAN   = tests/cases/floorplan_bad
 
@@ -213,3 +224,4 @@ ci:
 clean:
 	rm -rf $(BUILD)
 include scripts/handoff.mk
+include scripts/view_checks.mk
