@@ -19,7 +19,7 @@ include tools/own_checks.mk
 
 OWN_CHECKS := check-scan-shift check-reset-x check-accumulate-loop check-vt-share
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: worst-paths own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 $(OWN):
 	mkdir -p $@
@@ -129,3 +129,14 @@ check-vt-share-bad: | $(OWN)
 	mkdir -p $(OWN)/vt_share_bad
 	python3 tests/cases/vt_share_bad/raise_slvt.py $(FINAL_NETLIST) $(OWN)/vt_share_bad/hbu.v
 	@$(call expect_failure,$(VT_CHECK) --netlist $(OWN)/vt_share_bad/hbu.v --report $(OWN)/vt_share_bad.txt,$(OWN)/vt_share_bad.txt,tests/cases/vt_share_bad/expected.txt)
+
+# ------------------------------------------------------------------------------
+# Worst endpoints for the run record
+# ------------------------------------------------------------------------------
+WORST_PATHS = taskset -c $(OWN_CPUS) python3 scripts/worst_paths.py --netlist $(FINAL_NETLIST) \
+    --sdc $(SDC_FUNC) --top $(TOP)
+
+worst-paths: | $(OWN)
+	$(WORST_PATHS) --corner SS --spef $(SIGNOFF_OUT)/parasitics/SS.spef $(TIMING_LIBS) --out $(OWN)/worst_setup_ss
+	$(WORST_PATHS) --corner FF --spef $(SIGNOFF_OUT)/parasitics/FF.spef \
+	    $(subst _SS_,_FF_,$(TIMING_LIBS)) --out $(OWN)/worst_hold_ff
