@@ -40,6 +40,7 @@
   "bench": {
     "top": "hbu_tb",
     "files": [
+      "tb/hbu_sram_access.sv",
       "tb/hbu_tb.sv"
     ],
     "inc": [],
@@ -59,6 +60,9 @@
       "+test=arbitration +seed=7",
       "+test=surplus +seed=8",
       "+test=reset_sweep +seed=9"
+    ],
+    "defines": [
+      "HBU_SRAM_ACCESS"
     ]
   },
   "spec": "doc/specification.rst",

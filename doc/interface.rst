@@ -305,7 +305,8 @@ The workload run of the testbench sends the 512-triplet list in which every
 triplet repeats the previous donor, checks every force and status flit against
 the reference model bit for bit, and prints the lines given in the table below.
 Each figure is taken at the pins, because the testbench reads no signal inside
-the unit.
+the unit. The SRAM enable rule (*HBU specification*, Section 10) is checked at
+the macro pins, which the macros' simulation models report to the testbench.
 
 ================================  ============================================
 Line                              Definition

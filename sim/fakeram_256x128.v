@@ -23,4 +23,11 @@ module fakeram_256x128 (
     end
   end
 
+`ifdef HBU_SRAM_ACCESS
+  // The testbench's SRAM enable rule counts every access.
+  always @(posedge clk) begin
+    hbu_sram_access::count($sformatf("%m"), ce_in, we_in);
+  end
+`endif
+
 endmodule

@@ -7,6 +7,7 @@ module hbu_tb;
   timeprecision 100fs;
 
   import hbu_pkg::INTERVAL;
+  import hbu_sram_access::*;
 
   // ---------------------------------------------------------------------------
   // Constants
@@ -20,6 +21,8 @@ module hbu_tb;
   localparam int           PASS_LIMIT    = 4;
   localparam int           BUFFER_LINES  = 2048;
   localparam logic [127:0] START_FLIT    = {2'd1, UNIT, 16'h0400, 40'd0, 64'd1};
+  localparam int           TRIPLETS      = 512;
+  localparam int           BANK_WORDS    = 256;
 
   typedef enum int {EAGER, HOLD, TRICKLE, RANDOM} credit_policy_t;
 
@@ -125,6 +128,14 @@ module hbu_tb;
   bit      rr_check      = 1'b0;
   int      rr_last       = -1;
 
+  // SRAM enable rule: accesses that the specification still owes
+  bit      sram_judged   = 1'b0;
+  longint  forfeit_cycle = -1;
+  longint  reads_due     [MEMORIES];
+  longint  writes_due    [MEMORIES];
+  longint  reads_seen    [MEMORIES];
+  longint  writes_seen   [MEMORIES];
+
   logic [127:0] buffer [BUFFER_LINES];
 
   // ---------------------------------------------------------------------------
@@ -209,12 +220,19 @@ module hbu_tb;
       if (west_credit) receive_credit();
     end
 
+    judge_memories();
+
     // reset acts
     if (drive_1 == 1'b0 && drive_2 == 1'b1) begin
       reset_cycle = cycle;
       flush_epoch();
+      forfeit_cycle = cycle + 1;
     end
+    if (cycle == forfeit_cycle) forfeit_accesses();
     if (drive_1 == 1'b1 && drive_2 == 1'b0) begin
+      if (!sram_judged) forfeit_accesses();
+      sram_judged = 1'b1;
+      for (int memory = ACC0; memory <= ACC2; memory++) writes_due[memory] += CLEAR_CYCLES;
       release_cycle = cycle;
       east_initial = cycle + east_wait;
       if (release_hold) west_hold = 0;
@@ -403,6 +421,7 @@ module hbu_tb;
     if (epoch_sent == 0) first_sent = cycle;
     epoch_sent++;
     if (is_local(flit)) begin
+      expect_write(flit);
       if (flit == START_FLIT) start_plan();
       return;
     end
@@ -413,7 +432,12 @@ module hbu_tb;
   // the start flit makes its planned results expected
   task automatic start_plan();
     int size;
-    if (plan_sizes.size() == 0) return;
+    // Every start without a plan is followed by a reset, which forfeits
+    // whatever this longest step leaves owed.
+    if (plan_sizes.size() == 0) begin
+      expect_step(TRIPLETS);
+      return;
+    end
     size = plan_sizes.pop_front();
     if (size != 0) begin
       start_sent = cycle + 1;
@@ -424,6 +448,7 @@ module hbu_tb;
       logic [127:0] flit;
       flit = plan_flits.pop_front();
       if (flit[127:126] == 2'd3) begin
+        expect_step(issued(flit));
         flit[105:98] = 8'(steps_planned);
         flit[97:90] = epoch_drops > 255 ? 8'd255 : 8'(epoch_drops);
         steps_planned++;
@@ -431,6 +456,85 @@ module hbu_tb;
       own_expect.push_back(flit);
     end
   endtask
+
+  // ---------------------------------------------------------------------------
+  // SRAM enable rule
+  // ---------------------------------------------------------------------------
+  // A macro is enabled only for an access that the specification counts,
+  // per triplet, per step in DRAIN, per reset in CLEAR and per local write.
+  // An access beyond those still owed fails in the cycle the macro samples it.
+  function automatic int issued(logic [127:0] status);
+    return int'(status[49:40]) + int'(status[59:50]) + int'(status[69:60]) + int'(status[79:70])
+         + int'(status[89:80]);
+  endfunction
+
+  function automatic void expect_step(int triplets);
+    int low;
+    low = triplets < BANK_WORDS ? triplets : BANK_WORDS;
+    reads_due[TOPO0] += low;
+    reads_due[TOPO1] += triplets - low;
+    for (int memory = POS0; memory <= TABLE; memory++) reads_due[memory] += triplets;
+    for (int memory = ACC0; memory <= ACC2; memory++) begin
+      reads_due[memory] += triplets + BANK_WORDS;
+      writes_due[memory] += triplets + BANK_WORDS;
+    end
+  endfunction
+
+  function automatic void expect_write(logic [127:0] flit);
+    if (flit[126] == 1'b0) begin
+      for (int memory = POS0; memory <= POS2; memory++) writes_due[memory]++;
+    end else begin
+      case (flit[119:112])
+        8'h00:   writes_due[TOPO0]++;
+        8'h01:   writes_due[TOPO1]++;
+        8'h02:   writes_due[TABLE]++;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // A reset abandons the step and the queued writes. The macros still see
+  // the last accesses of the old state at the edge after reset is sampled.
+  function automatic void forfeit_accesses();
+    foreach (reads_due[memory]) begin
+      reads_due[memory] = 0;
+      writes_due[memory] = 0;
+    end
+  endfunction
+
+  function automatic void judge_memories();
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      longint read_count;
+      longint write_count;
+      read_count = hbu_sram_access::reads[memory] - reads_seen[memory];
+      write_count = hbu_sram_access::writes[memory] - writes_seen[memory];
+      reads_seen[memory] = hbu_sram_access::reads[memory];
+      writes_seen[memory] = hbu_sram_access::writes[memory];
+      if (!sram_judged) continue;
+      if (read_count > reads_due[memory])
+        fail($sformatf("SRAM enable rule: %s enabled for a read that is not due", hbu_sram_access::name(memory)));
+      if (write_count > writes_due[memory])
+        fail($sformatf("SRAM enable rule: %s enabled for a write that is not due", hbu_sram_access::name(memory)));
+      reads_due[memory] = read_count > reads_due[memory] ? 0 : reads_due[memory] - read_count;
+      writes_due[memory] = write_count > writes_due[memory] ? 0 : writes_due[memory] - write_count;
+    end
+  endfunction
+
+  // every access owed has been made, by the macro the design places
+  function automatic void settle_memories();
+    if (hbu_sram_access::strays != 0 || hbu_sram_access::doubles != 0)
+      fail($sformatf("SRAM models report %0d unknown and %0d repeated instances", hbu_sram_access::strays,
+                     hbu_sram_access::doubles));
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      string name;
+      name = hbu_sram_access::name(memory);
+      if (hbu_sram_access::paths[memory] == "")
+        fail($sformatf("SRAM enable rule: no model reports the accesses of %s", name));
+      else if (reads_due[memory] != 0 || writes_due[memory] != 0)
+        fail($sformatf("SRAM enable rule: %s made %0d reads and %0d writes fewer than due", name,
+                       reads_due[memory], writes_due[memory]));
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Test steps
@@ -1023,6 +1127,7 @@ module hbu_tb;
     while (resets_done == 0) @(posedge clk);
 
     run_test();
+    settle_memories();
     note($sformatf("%0d pass-through flits (%0d timed), %0d own flits, %0d arbitrations, %0d resets", passed_total,
                    bound_total, own_seen, rr_total, resets_done));
 
