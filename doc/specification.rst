@@ -716,6 +716,28 @@ At ``INTERVAL`` = 2 every macro except the accumulator banks has a free cycle
 per triplet, and local writes during COMPUTE use it (*HBU interface*,
 Section 4).
 
+Every macro is enabled only in a cycle in which it is read or written for an
+access that the unit owes, and an enable in any other cycle is a fault, even
+though the ports cannot show it, because it only costs power. The accesses
+owed are given in the table below.
+
+=========================  =====================================================
+Event                      Accesses owed
+=========================  =====================================================
+each triplet in COMPUTE    one read of its topology bank, one read of each
+                           position copy, one table read (skipped triplets
+                           too), one read and one write of each accumulator bank
+each DRAIN                 256 reads and 256 writes of each accumulator bank
+each CLEAR after reset     256 writes of each accumulator bank
+each local write flit      one write of the macro that the flit addresses
+=========================  =====================================================
+
+The testbench checks this rule at the pins of the nine macros, whose
+simulation models report every access, in every run. An access beyond those
+still owed is an error in the cycle in which the macro samples it, and at the
+end of a run every macro must have made exactly the accesses owed. A reset
+forfeits what is still owed.
+
 
 11  Throughput and latency
 ==========================
@@ -848,15 +870,72 @@ of 97 um south of the other macros.
 12.3  Logic
 -----------
 
-The ingress and ``hbu_control`` sit at the west edge. The force pipeline fills
-the band south of the position copies and the table, and each accumulator's
-loop sits in the channel at its bank's pins. The drain and ``hbu_link_out`` sit
-at the east edge. The pass-through runs west to east in the rows along the
-south edge, below the force pipeline, so that the gather buses from the
-position copies end before they reach it. It crosses the full width within the
-stages that the pass-through bound allows, with no spare stage. Signals route
-on M1 to M7.
+The placer is left to follow the data flow, and the figure below shows where
+each module ends up. Cells are coloured by module: the link red, the sequencer
+orange, the force pipeline green, the accumulators of donor, hydrogen and
+acceptor blue, purple and cyan, the drain yellow and ``hbu_control`` pink.
+Cells without a module name (repair buffers and most gates) take the module of
+the nearest register over the nets. The spare cell groups are white and the
+macros grey.
 
+.. figure:: figures/hbu_placed_modules.png
+   :width: 100%
+
+   Placement by module (``make module-picture``), from the sign-off run of
+   Section 16.
+
+The sequencer sits in the channels of the topology banks and the first
+position copy, whose read data it turns into gather addresses. The force
+pipeline fills the west half and the south of the core, under the topology
+and position macros whose data it consumes. The ingress buffer of
+``hbu_link_in`` lies in the middle, between the force pipeline and the table,
+and ``hbu_control`` beside it takes the configuration flits from it. Each
+accumulator's loop sits in the channel at its bank's pins and spreads south of
+the bank. The drain, the egress and the pass-through end at the east edge in
+the south-east corner, beside the east link pins. Signals route on M2 to M7.
+
+12.4  Spare cells
+-----------------
+
+Spare cells let a later metal-only ECO add or change logic without moving a
+placed cell. They are placed in groups, each one row piece of the cells given
+in the table below, before global placement, with fixed status, so that the
+placer packs the logic around them.
+
+==========================  =====  ===============================================
+Cell                        Count  Use in an ECO
+==========================  =====  ===============================================
+``TIELOx1_ASAP7_75t_L``     1      holds every input of the group low
+``INVx2_ASAP7_75t_L``       2      inversion, select of the AO22
+``NAND2x1_ASAP7_75t_L``     1      gating
+``NOR2x1_ASAP7_75t_L``      1      gating
+``AOI21x1_ASAP7_75t_L``     1      and-or logic
+``OAI21x1_ASAP7_75t_L``     1      or-and logic
+``AO22x1_ASAP7_75t_L``      1      2:1 multiplexer with one inverter, since the
+                                   kit has no multiplexer cell
+``DFFHQNx1_ASAP7_75t_L``    1      a register, clock and data tied low
+==========================  =====  ===============================================
+
+A group is 3.67 um wide. The groups stand on an even grid over the core with a
+pitch of 20 um, which gives about 1% of the placed cells in spares. A script
+finds the free row piece nearest to each grid point by query, and a point more
+than half a pitch from any free piece lies over a macro and gets no group. The
+flow places 62 groups, which are 558 cells and 61 um2, and the utilization with
+them is given in Section 16. Every spare instance is named
+``spare_<group>_<member>``, the tie net ``spare_<group>_tie``. The gates are
+marked dont-touch, the flops are not, because the tree builder stops on a
+dont-touch register. Spare flops have no clock net and are on no scan chain.
+The flow's constraint check and the scan check leave them out by name.
+
+12.5  Decoupling
+----------------
+
+Decap cells are placed after the clock tree is built and before routing. They
+go into the row gaps beside clock tree cells first and then beside cells of
+the force pipeline, which switch most. A gap gets decaps over at most half its
+width, so that repair at global route still finds room, and the decaps take at
+most a tenth of the free row area. Plain fillers fill what is left after
+routing.
 
 13  Pins
 ========
@@ -899,6 +978,10 @@ M8, M9    2.000       6.48        straps that carry VDD and VSS from the chip ab
 The M9 straps are the supply pins of the block. The chip feeds them through
 micro-bumps of 16 um on a checkerboard of VDD and VSS with a pitch of 43.2 by
 45.8 um, and each bump feeds the M9 straps of its own net that lie under it.
+On the frozen outline the pattern is 5 by 3 bumps, centred on the die, from
+19.44 um east and 24.76 um north of its south-west corner. The feed points of
+the IR analysis are generated from the floorplan by
+``scripts/bump_sources.py`` (``make power-sources``).
 M8 and M9 are wide because sign-off reads M7 to M9 at 0.4 ohm a square, and the
 bump currents must spread along them. The cuts between M6 and M7 and between
 M8 and M9 use pitches of 0.078 and 0.114 um, to keep the via spacing rules.
