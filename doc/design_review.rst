@@ -146,3 +146,47 @@ offset of a transfer, alone and together. The other cases where requests meet
 (*HBU interface*, Section 5) are covered by ``+test=edge`` (triplet outcomes,
 saturation, and repeated beads at every distance and across roles) and ``+test=arbitration`` (the east port shared by pass-through
 and drain).
+
+
+2  Findings after RTL freeze
+============================
+
+Sign-off's mutant check and an analysis of the arithmetic found the cases
+given in the table below. The design was not changed for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V-1
+     - The table macro's chip enable held at 1 (mutant 92 of the control
+       draw) only adds reads whose data nothing uses, and every port stays
+       as it was.
+     - minor
+     - The specification now states which accesses each macro owes
+       (*HBU specification*, Section 10), and the testbench holds every macro
+       to them at its pins in every run.
+     - every bench run, SRAM enable rule
+   * - V-2
+     - A clock gate whose enable is held at 1 makes its register bank load in
+       cycles in which no reader samples it. Such mutants survived trial runs
+       of the mutant check before the testbench was complete.
+     - minor
+     - No test at the ports or the macro pins can see it, because no port or
+       macro pin changes and only clock power rises. The gate is the kit's
+       cell, whose model the simulations take from the kit. The mutant check
+       of the signed-off RTL drew no such mutant.
+     - none
+   * - V-3
+     - With 16-bit displacements no input reaches the saturation bounds of
+       y, t, p, q, u, c, c2, c3, c4, c u, v, W1, W2, g1 and g2, so a mutant
+       in that logic can survive every test.
+     - minor
+     - The formats stay as specified. The largest value that reaches each
+       bound is listed in *HBU specification*, Section 7.2.
+     - ``model/saturation_bounds.py``

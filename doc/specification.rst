@@ -520,11 +520,43 @@ s16, for example, means -32,768 to 32,767.
 A few steps are not rounded products. The upper bits of the normalized square
 and the table fraction are truncated, and the angular directions and forces
 are exact differences. The two parts of g2 are added at full precision and
-saturated once. The 28-bit bound of the gradients is never reached, because
-their magnitude is at most 2^26 + 2^16, but it is kept so that the arithmetic
-is written as the model writes it. A force sum cannot wrap within one step,
+saturated once. A force sum cannot wrap within one step,
 because 512 forces, each below 2^28 in magnitude, stay below 2^37, and the
 drain's sum of three banks stays below 2^39.
+
+With displacements of 16 bits, only the saturations of R, Rd, W, B and E can
+act, and only with table fields near full scale. Every other bound is kept as
+the model writes it, but no legal input reaches it. The largest magnitude that
+reaches each of these saturations, before it saturates, is given in the table
+below, from ``model/saturation_bounds.py``. That script runs the model's own
+functions exhaustively over every normalized square for the reciprocal square
+root, and over extreme, nearly parallel and random displacements and
+full-scale table fields for the rest. Where an analytic bound is larger than
+the largest value found, both are given.
+
+==========  ==========  =======================  =======================================
+Quantity    Bound       Largest magnitude        Reason
+==========  ==========  =======================  =======================================
+y1, y2      u17         65,536                   y is at most 1.0
+t           u18         65,490                   t = y^2
+p           u18         67,520                   the seed is within about 3% of 1/sqrt(m)
+q           clamp at 0  smallest 129,088         p stays below 3 x 2^16
+u1, u2      s16         16,385                   a unit vector, one LSB over 1.0
+c           s16         16,387                   dot product of two unit vectors
+c2, c4      s16         16,390, 16,396           powers of c, never negative
+c3          s16         16,393                   a power of c
+c u1, c u2  s16         16,387 (bound 16,388)    product of two values near 1.0
+v1, v2      s16         16,384 (bound 16,386)    perpendicular part of a unit vector
+W1, W2      s18         131,072                  W y with y at most 1.0, equal to the
+                                                 bound but never beyond it
+g1          s28         10,900,196 (bound        at most 2^17 x 16,386 / 2^6, about 2^25
+                        33,558,528)
+g2          s28         10,900,196 (bound        the angular part adds at most 32,770
+                        33,591,298)
+==========  ==========  =======================  =======================================
+
+The RTL leaves out the saturation of g1 and g2, which cannot act, and folds
+that of p into the q bank. The others are built as the model writes them.
 
 These formats follow the usual fixed-point practice of scaling each product
 back to a fixed format, rounding and saturating it, as in the forum thread

@@ -38,11 +38,13 @@ Wire                           296 mm, M2 to M7, 0 router violations
 DRC, LVS                       0 violations (66 of 330 windows), pass
 Power at TT, workload          56.0 mW, of which macros 44.2 mW
 Static drop                    1.18%
-Mutants                        survivors 1 of 30 and 1 of 20
+Mutants                        survivors 0 of 30 and 1 of 20
 =============================  ==================================
 
 The one control survivor holds the table macro's chip enable at 1, which only
-adds reads that nothing uses, so no test at the ports can see it.
+adds reads that nothing uses, so no test at the ports can see it. This record
+first gave 1 survivor of 30 as well. A rerun of the mutant check on this
+commit caught all 30, and the log of the run names survivor 92 alone.
 
 Estimates: SRAM timing and power rest on typical-only views with a 10% derate.
 Not checked by sign-off: the scan shift through the chains and the four-state
