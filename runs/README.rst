@@ -20,6 +20,7 @@ Run   Stage reached               Commit       WNS (ps)  TNS (ps)  Hold      Ove
 5     frozen outline, sign-off    ``76dda91``  +19.8     0         +11.1     0         0      51,904      8,069.0
 6     abutment pitch, sign-off    ``eb7a0c2``  -3.6      -3.6      +10.0     0         0      --          8,054.3
 7     strap register, sign-off    ``545b49b``  +14.2     0         +11.8     0         0      52,482      8,141.8
+8     spares, decaps, sign-off    ``12d913d``  +20.1     0         +6.3      0         0      51,667      8,080.3
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 
 Area is the standard-cell area in um2. Hold of run 2 is taken with an ideal
@@ -36,3 +37,4 @@ Records:
 * ``05-rtl-freeze.rst``: RTL freeze, the 53% outline and the recorded sign-off
 * ``06-abutment.rst``: gated scan outputs, the die width on the abutment pitch
 * ``07-strap-register.rst``: registered ``unit_id``, SIGNOFF PASS
+* ``08-spares-decap.rst``: spare cells, decaps, centred feed points, SIGNOFF PASS
