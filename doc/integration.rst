@@ -18,8 +18,10 @@ side from west to east, so that the east link of each copy meets the west link
 of its east neighbour. What the unit does and what is seen at its pins are
 given in *HBU specification* and *HBU interface*.
 
-The hand-off views are built by ``make handoff`` from the layout that passed
-sign-off, and they are listed in Section 7. Figures marked as estimates rest
+These notes describe release 1.0, built by ``make release`` from commit
+``6dd2485`` (``runs/09-release.rst``), and every figure below comes from that
+run unless it names another. The hand-off views are built by ``make handoff``
+from the layout that passed sign-off, and they are listed in Section 8. Figures marked as estimates rest
 on the SRAM macros' typical-only views.
 
 
@@ -156,15 +158,14 @@ table below.
 ======  ==================  =================  ==================  =================
 Corner  Setup, models (ps)  Hold, models (ps)  Setup, flat (ps)    Hold, flat (ps)
 ======  ==================  =================  ==================  =================
-SS      489.1               183.4              491.0               177.9
-TT      629.1               125.1              631.1               118.7
-FF      702.6               87.4               704.3               82.9
+SS      423.0               187.6              426.4               182.6
+TT      586.5               119.2              589.4               119.5
+FF      675.8               80.3               678.4               81.4
 ======  ==================  =================  ==================  =================
 
-The models read hold up to 6.4 ps better than flat timing, so the limit on
-skew is taken from the flat figures. The clock pins of two neighbours may
-differ by at most 82 ps at FF, in either direction, before hold fails on the
-link. The models must be timed with a propagated clock and with the top's
+The models read hold within 5 ps of flat timing, and the smaller figure is
+taken for the limit on skew. The clock pins of two neighbours may differ by at
+most 80 ps at FF, in either direction, before hold fails on the link. The models must be timed with a propagated clock and with the top's
 derate on the model cells. With an ideal clock the timer takes the block's
 insertion delay out of the arcs and reads 22 to 40 ps more slack, and without
 the derate the models read up to 25 ps more slack than flat timing.
@@ -177,21 +178,23 @@ models carry as clock tree path tables. The mean clock arrival at the
 registers is given in the table below. The sign-off constraints drive ``clk``
 with ``BUFx4_ASAP7_75t_L``, which the models leave to the top's own driver.
 The column with the buffer gives sign-off's figures, which the session that
-writes the models repeats within 0.7 ps, and the column without it comes from
+writes the models repeats within 2 ps, and the column without it comes from
 that session.
 
 ======  ======================  ==========================  =======================
 Corner  Mean, no driver (ps)    Mean, BUFx4 on clk (ps)     Models, min to max (ps)
 ======  ======================  ==========================  =======================
-SS      250.8                   277.8                       232.7 to 272.2
-TT      184.8                   201.4                       171.6 to 198.5
-FF      147.5                   158.3                       137.1 to 159.7
+SS      253.4                   279.6                       233.4 to 267.5
+TT      190.2                   205.3                       177.4 to 200.7
+FF      153.9                   163.5                       143.8 to 162.8
 ======  ======================  ==========================  =======================
 
 The last column gives the models' insertion delay without derates, for a
 rising clock with no slew at the ``clk`` pin, from the earliest clock pin to
-the latest. Sign-off measured a clock skew of 24.9 ps, and of 7.7 ps over the
-port registers at SS.
+the latest. Sign-off measured a clock skew of 17.8 ps, and of 10.7 ps over the
+port registers at SS. The top should balance its clock to the block's ``clk``
+pin against the mean arrivals of the first column, 253 ps at SS and 154 ps at
+FF, since the port budgets count from them.
 
 
 5  Power
@@ -202,33 +205,34 @@ port registers at SS.
 
 The chip feeds the M9 straps from micro-bumps of 16 um on a checkerboard of
 VDD and VSS with a pitch of 43.2 by 45.8 um. The static IR analysis of the
-block assumed five columns by three rows of bumps over each copy, centred at
-x = 18.29 + 43.2 k and y = 24.0 + 45.8 j um from the copy's origin (k = 0 to
-4, j = 0 to 2). A bump carries VDD where k + j is even and VSS elsewhere,
-which gives 8 VDD and 7 VSS bumps. Each bump feeds every strap of its own net
-that lies wholly under it, at four points 4 um apart along the strap.
+block assumed five columns by three rows of bumps over each copy, centred on
+the die at x = 19.44 + 43.2 k and y = 24.76 + 45.8 j um from the copy's
+origin (k = 0 to 4, j = 0 to 2). A bump carries VDD where k + j is even and
+VSS elsewhere, which gives 8 VDD and 7 VSS bumps. Each bump feeds every strap
+of its own net whose centre lies under it, at four points 4 um apart along
+the strap. The points are generated from the floorplan by
+``scripts/bump_sources.py``.
 
-On the die of 211.68 by 141.12 um the outer bumps end 10.29 um inside the
-west edge, 12.59 um inside the east edge, 16.0 um inside the south edge and
-17.52 um inside the north edge. The block is exactly 4.9 bump pitches wide, so a bump array of
-this pitch across the row shifts by 4.32 um against the straps from one copy
-to the next. Where the chip's bumps differ from the pattern above, the drop
-must be analysed again with the chip's positions.
+The outer bumps end 11.44 um inside the west and east edges and 16.76 um
+inside the south and north edges. The block is 4.9 bump pitches wide, so a
+bump array of this pitch across the row shifts by 4.32 um against the straps
+from one copy to the next. Where the chip's bumps differ from the pattern
+above, the drop must be analysed again with the chip's positions.
 
 5.2  Drop and power
 -------------------
 
 The figures of the block are given in the table below. They were measured by
-sign-off on the layout of run 7, from which the views are built, and the
-power is an estimate.
+sign-off on the layout of the release run (``runs/09-release.rst``), from which
+the views are built, and both are estimates.
 
 ===================================  ======================
 Item                                 Value
 ===================================  ======================
-static drop, VDD                     0.82%
-static drop, VSS                     1.17%
-left to the chip's grid, VDD         1.18%
-left to the chip's grid, VSS         0.83%
+static drop, VDD                     0.77%
+static drop, VSS                     1.27%
+left to the chip's grid, VDD         1.23%
+left to the chip's grid, VSS         0.73%
 power at TT on the workload          56.2 mW
 of which the SRAM macros             44.2 mW
 48 copies                            2.70 W
@@ -238,8 +242,8 @@ The drops of the block and of the chip's grid above it add, so the chip's
 share is what the block leaves of the 2% limit per rail. The drop analysis took
 the SRAM macros at full rate (*HBU specification*, Section 14) and the standard
 cells with the activity of the testbench's workload run. The worst drop of
-each rail lies in the north-west of the block, at (10.9, 127.4) um on VSS and
-at (33.0, 114.2) um on VDD.
+each rail lies at (10.9, 125.3) um on VSS, in the north-west corner, and at
+(79.1, 129.3) um on VDD.
 
 
 6  Scan
@@ -279,7 +283,34 @@ carry the arcs of both modes, and the top selects the mode by case analysis
 on its own ``scan_en`` source.
 
 
-7  Hand-off views
+7  Spare cells and ECOs
+=======================
+
+The block holds 62 groups of spare cells for metal-only ECOs, fixed on a
+20 um grid over the standard-cell rows (*HBU specification*, Section 12.4).
+Each group is one row piece of a tie-low cell, two INVx2, NAND2x1, NOR2x1,
+AOI21x1, OAI21x1, AO22x1 and DFFHQNx1, all of the LVT flavour. The cells of
+group *g* are named ``spare_<g>_0`` (the tie cell) to ``spare_<g>_8`` (the
+flop), and every input of the group is on the net ``spare_<g>_tie``. Their
+outputs are open. The flops have their clock and data tied low and belong to
+no scan chain.
+
+An ECO reaches a spare cell on the final database as follows. It disconnects
+the needed inputs from the tie net and connects them and the output to the
+nets of the change, destroys the wires of every net whose pins changed,
+and routes those nets again incrementally (global route between
+``global_route -start_incremental`` and ``-end_incremental``, then detailed
+route). No cell moves and the base layers stay as they are. A spare flop that
+is used must take its clock from the nearest leaf net of the clock tree, and
+its timing at both corners must be checked again, because that leaf gains a
+load. The ECO is signed off with a ``[frozen]`` table that names the used
+spares under ``except``.
+
+Decap cells fill up to half of the row gaps beside the clock tree and the
+force pipeline, 1,149 um2 in all. They have no Liberty view, so neither the
+models nor the power figures count them.
+
+8  Hand-off views
 =================
 
 The views are written to ``build/views`` by ``make handoff``, from the final
@@ -318,8 +349,30 @@ flat (Section 4.2) and writes the mean clock arrival at each corner
 (Section 4.3), in ``build/views/log``. None of the views is kept in the
 repository.
 
+``make check-views`` checks the views against the layout they came from, and
+the checks used in the release run are given in the table below. Each check
+also rejects a faulty view (``make check-views-bad``).
 
-8  Not included or not checked
+====================================  ================================================================
+Check                                 What is compared
+====================================  ================================================================
+``scripts/check_view_lef.py``         size, pin names, directions, layers and shapes against the
+                                      final DEF, pins on tracks, each west pin at the height of its
+                                      east partner, and the order of both edges
+``scripts/check_view_liberty.py``     setup and hold of every input and clock-to-output of every
+                                      output of the SS and FF models against flat timing of
+                                      ``hbu.v`` with ``hbu.spef``, on every bit, within 3 ps or 0.5%
+``scripts/check_view_ports.py``       ports of ``hbu.v`` and ``hbu_pg.v`` against the RTL, with
+                                      VDD and VSS in the supply netlist only
+====================================  ================================================================
+
+The models carry the 5% derate of their constraints in their setup and hold
+arcs, but not in their clock-to-output arcs. The top must therefore derate the
+model cells by 5%, as in Section 4.2, or its output timing is about 5%
+optimistic.
+
+
+9  Not included or not checked
 ==============================
 
 The following is not part of the views or was not checked.
@@ -328,8 +381,11 @@ The following is not part of the views or was not checked.
   for them, and LVS treats them as black boxes.
 * The timing and power of the SRAM macros come from typical-only views with a
   10% derate, so every figure that includes them is an estimate.
-* The models were compared with flat timing on the link paths only. The paths
-  of ``rst_n``, ``unit_id`` and the scan ports were not compared.
+* The TT model was not compared with flat timing. The SS and FF models were
+  compared on every port.
+* Hold at FF is +6.3 ps inside the block, on writes from ``u_control`` into
+  the position copies. A top that times the block flat can lose 4 to 6 ps of
+  it.
 * The abstract was tried at the top only for two copies in orientation R0, in
   the trial route of Section 3.3, which routed signals alone and left the
   supply straps unconnected.

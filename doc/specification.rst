@@ -913,8 +913,8 @@ macros grey.
 .. figure:: figures/hbu_placed_modules.png
    :width: 100%
 
-   Placement by module (``make module-picture``), from the sign-off run of
-   Section 16.
+   Placement by module (``make module-picture``), from run 8 on commit
+   ``12d913d`` (``runs/08-spares-decap.rst``).
 
 The sequencer sits in the channels of the topology banks and the first
 position copy, whose read data it turns into gather addresses. The force
@@ -952,8 +952,8 @@ A group is 3.67 um wide. The groups stand on an even grid over the core with a
 pitch of 20 um, which gives about 1% of the placed cells in spares. A script
 finds the free row piece nearest to each grid point by query, and a point more
 than half a pitch from any free piece lies over a macro and gets no group. The
-flow places 62 groups, which are 558 cells and 61 um2, and the utilization with
-them is given in Section 16. Every spare instance is named
+flow places 62 groups, which are 558 cells and 61.5 um2, and the placed
+utilization with them is 53.30% (run 8, ``runs/08-spares-decap.rst``). Every spare instance is named
 ``spare_<group>_<member>``, the tie net ``spare_<group>_tie``. The gates are
 marked dont-touch, the flops are not, because the tree builder stops on a
 dont-touch register. Spare flops have no clock net and are on no scan chain.
@@ -966,7 +966,7 @@ Decap cells are placed after the clock tree is built and before routing. They
 go into the row gaps beside clock tree cells first and then beside cells of
 the force pipeline, which switch most. A gap gets decaps over at most half its
 width, so that repair at global route still finds room, and the decaps take at
-most a tenth of the free row area. Plain fillers fill what is left after
+most a tenth of the free row area. Run 8 placed 5,511 decaps of 1,149 um2. Plain fillers fill what is left after
 routing.
 
 13  Pins

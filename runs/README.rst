@@ -21,6 +21,7 @@ Run   Stage reached               Commit       WNS (ps)  TNS (ps)  Hold      Ove
 6     abutment pitch, sign-off    ``eb7a0c2``  -3.6      -3.6      +10.0     0         0      --          8,054.3
 7     strap register, sign-off    ``545b49b``  +14.2     0         +11.8     0         0      52,482      8,141.8
 8     spares, decaps, sign-off    ``12d913d``  +20.1     0         +6.3      0         0      51,667      8,080.3
+9     release 1.0                 ``6dd2485``  +20.1     0         +6.3      0         0      51,667      8,080.3
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 
 Area is the standard-cell area in um2. Hold of run 2 is taken with an ideal
@@ -38,3 +39,4 @@ Records:
 * ``06-abutment.rst``: gated scan outputs, the die width on the abutment pitch
 * ``07-strap-register.rst``: registered ``unit_id``, SIGNOFF PASS
 * ``08-spares-decap.rst``: spare cells, decaps, centred feed points, SIGNOFF PASS
+* ``09-release.rst``: release run of 1.0, SIGNOFF PASS with ``--release``, checked views
