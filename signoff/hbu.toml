@@ -49,3 +49,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched after global placement, so the RTL ties scan_out low"
 
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# The spare groups (spare_*) need no [[allow]] entry. Their outputs are open
+# and their inputs are tied low, which the structure, equivalence and RTL
+# checks accept, and their flops have no timing path.
