@@ -134,12 +134,17 @@ CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc
 
 gds: $(BUILD)/6_final.gds
 
+# $(1) is the folder of the final DEF, which also takes the GDS and its log.
+define merge_gds
+klayout -zz -r flow/merge_gds.py -rd design=$(1)/6_final.def -rd output=$(1)/6_final.gds \
+    -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+    -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(LEFS)" -rd cells="$(CELL_GDS)" \
+    > $(1)/6_final_gds.log 2>&1 || { tail -20 $(1)/6_final_gds.log; exit 1; }
+tail -3 $(1)/6_final_gds.log
+endef
+
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd design=$(BUILD)/6_final.def -rd output=$@ \
-	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-	    -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(LEFS)" -rd cells="$(CELL_GDS)" \
-	    > $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
-	tail -3 $(BUILD)/6_final_gds.log
+	$(call merge_gds,$(BUILD))
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -222,6 +227,8 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
+
 include scripts/handoff.mk
 include scripts/view_checks.mk
+include scripts/eco.mk

@@ -18,8 +18,12 @@ GATES = ("AND2",)
 INVERTERS = ("INV", "CKINV")
 NON_SCAN = ("DFF", "DHL", "DLL", "ASYNC")
 # Spare flops of the ECO groups have their clock and data tied low and belong
-# to no chain until an ECO uses them, so they are counted apart by name.
+# to no chain, so they are counted apart by name. A spare flop that an ECO
+# has clocked stays off the chains too, because stitching it in would cut a
+# routed chain and change the shift order of the released layout.
 SPARE_PREFIX = "spare_"
+SPARE_IN_USE = ("a metal-only ECO uses it, and stitching it into a chain would cut a routed "
+                "chain and change the shift order of the released layout")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(?:SL|L|R)$")
 KEYWORDS = ("module", "endmodule", "input", "output", "inout", "wire")
 
@@ -242,8 +246,11 @@ def prepare(args):
                       if master.startswith(NON_SCAN) and not name.startswith(SPARE_PREFIX))
     spares = sorted(name for name, (master, _) in instances.items()
                     if master.startswith(NON_SCAN) and name.startswith(SPARE_PREFIX))
+    in_use = [name for name in spares
+              if not all(net.startswith(SPARE_PREFIX) for net in instances[name][1].get("CLK", []))]
     state.update({
         "spare_flops": len(spares),
+        "spare_flops_in_use": in_use,
         "chains": chains,
         "scan_flops": len(scan_flops),
         "reached": len(reached),
@@ -322,6 +329,8 @@ def judge(args):
                f"{state['non_scan_count']} flops without scan" +
                (f", such as {state['non_scan'][0]}" if state["non_scan"] else "") +
                f"; {state.get('spare_flops', 0)} spare flops ({SPARE_PREFIX}*) left out")
+        for name in state.get("spare_flops_in_use", []):
+            lines.append(f"NOTE  {'spare flop':14} {name} is clocked and on no chain: {SPARE_IN_USE}")
         report("scan enable", not state["wrong_enables"],
                "; ".join(state["wrong_enables"][:3]) if state["wrong_enables"] else
                "every scan flop and clock gate takes SE from scan_en")

@@ -1,0 +1,94 @@
+# ==============================================================================
+# eco.mk : ECO 1 on the routed layout of release 1.0
+# ==============================================================================
+
+ECO_BUILD   := build/eco1
+ECO_SOURCE  := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := rtl tb model tests design.json
+ECO_SIGNOFF := signoff/hbu_eco1.toml
+ECO_OWN     := build/own-eco1
+ECO_SIGNOFF_OUT := build/signoff/hbu_eco1
+
+# The RTL list is read when the copy exists, so it is taken in the shell.
+ECO_RTL = $(ECO_SOURCE)/rtl/hbu_pkg.sv $$(LC_ALL=C ls $(ECO_SOURCE)/rtl/*.sv | grep -v '/hbu_pkg.sv$$' | tr '\n' ' ')
+
+# The layout of 1.0 is never remade from inside an ECO step.
+ECO_KEEP := -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.spef \
+            -o $(ECO_BUILD)/6_final.gds
+
+.PHONY: eco-source eco-synth eco eco-gds eco-picture eco-equivalence eco-signoff-bench \
+        eco-signoff eco-own-checks
+
+# A step that runs make again on the ECO's folder (BUILD = $(ECO_BUILD)) takes
+# the rules of the 1.0 flow for it, so the rules below are left out there.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+$(ECO_BUILD):
+	mkdir -p $@
+
+# ------------------------------------------------------------------------------
+# Patched copy of the sources
+# ------------------------------------------------------------------------------
+# The frozen sources stay as released. Each patch in eco/ is applied in order
+# to a copy, whose design.json names the copied files.
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) | $(ECO_BUILD)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+# Sign-off compares the layout after the ECO with this netlist.
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json $(SDC_ALL) tools/synth.tcl
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" $@
+
+# ------------------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------------------
+eco: $(ECO_BUILD)/6_final.odb
+
+$(ECO_BUILD)/6_final.odb: $(BUILD)/6_final.odb eco/eco1.tcl flow/setup.tcl flow/reports.tcl $(SDC_ALL) \
+                          | $(ECO_BUILD)
+	$(call run_layout_script,eco/eco1.tcl,$(ECO_BUILD))
+	cat $(ECO_BUILD)/eco1_paths.txt
+
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
+	$(call merge_gds,$(ECO_BUILD))
+
+eco-picture: $(ECO_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_KEEP) $(ECO_BUILD)/6_final.png
+
+endif
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+eco-equivalence: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" $(ECO_KEEP) eco-equivalence-run
+
+.PHONY: eco-equivalence-run
+eco-equivalence-run:
+	$(call run_equivalence,$(BUILD)/6_final.v)
+
+eco-signoff-bench: $(ECO_SOURCE)/design.json
+	taskset -c $(TOOL_CPUS) signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)-function
+
+eco-own-checks:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) OWN=$(ECO_OWN) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) own-checks
+
+# Sign-off of the ECO, after that of 1.0 in the same build folder.
+eco-signoff:
+	$(MAKE) --no-print-directory eco-gds eco-synth eco-picture eco-equivalence
+	taskset -c $(TOOL_CPUS) signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-own-checks
