@@ -190,3 +190,45 @@ given in the table below. The design was not changed for any of them.
      - The formats stay as specified. The largest value that reaches each
        bound is listed in *HBU specification*, Section 7.2.
      - ``model/saturation_bounds.py``
+
+
+3  Release 1.1
+==============
+
+The change of release 1.1 was reviewed as the plan was, by working cases
+through it. The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E-1
+     - A position, topology or table write applied in COMPUTE leaves the
+       forces of the step undefined (*HBU interface*, Section 5), and in
+       release 1.0 nothing at the pins tells software that it happened.
+     - minor
+     - The late-write flag in bit 106 of the status flit, set by such a write
+       and cleared when the unit enters COMPUTE (*HBU interface*, Section
+       6.1). The first and last cycles of COMPUTE are given edge by edge.
+     - ``+test=late_write``, and the flag predicted in every other run
+   * - E-2
+     - With the flag's multiplexer put behind the NOR2 that fed bit 106 of
+       the flit register, the force sum path to that bit misses setup at SS
+       by 6 ps in the ECO's own timing.
+     - minor
+     - The sum is taken through a pair of spare inverters ahead of the long
+       wire (*HBU specification*, Section 17.2).
+     - sign-off timing of ``hbu_eco1``
+   * - E-3
+     - The flag flop is a spare flop without scan, so a stuck-at fault in it
+       is not tested by the scan chains.
+     - minor
+     - Stitching it into a chain would cut a routed chain and change the
+       released shift order. Its value is seen in every status flit, and the
+       scan check names it.
+     - scan check of the ECO's netlist

@@ -214,7 +214,8 @@ write of 1 into bit 0 of CONTROL.
      - Written in a free cycle of the memory. Whether a triplet of that step
        reads the old or the new word is free. The forces and counts of the step
        are defined only when no word that the step reads changes during
-       COMPUTE.
+       COMPUTE. In release 1.1 the write sets the late-write flag of the step
+       (Section 6.1).
    * - Two local writes to one address
      - Applied in arrival order. The later one is kept.
    * - Start command in IDLE
@@ -289,13 +290,58 @@ Bits         Field
 [89:80]      beyond-cutoff count
 [97:90]      overrun count, dropped flits since reset, saturates at 255
 [105:98]     step number, steps completed since reset before this one, wraps
-[119:106]    zero
+[106]        late-write flag in release 1.1 (Section 6.1), zero in release 1.0
+[119:107]    zero
 ===========  =====================================================================
 
 The five outcome counts add up to the number of triplets that the step issued.
 The energy sum is the sum of the 16-bit energies of all triplets of the step,
 each sign-extended to 40 bits, and a triplet with an outcome other than
 computed adds zero.
+
+6.1  Late-write flag
+--------------------
+
+The late-write flag tells software that a step ran into the case that
+Section 5 leaves undefined. It is 1 in the status flit of a step when at least
+one position, topology or table write was applied to its memory in a cycle of
+COMPUTE of that step. Register writes, writes to addresses outside the map and
+writes applied in CLEAR, IDLE or DRAIN leave it unchanged. Like the counts, the
+flag is cleared when the unit enters COMPUTE, and reset clears it. In release
+1.0 bit 106 is always 0, and a write in COMPUTE leaves no trace in the status
+flit.
+
+A write is applied at the edge at which its memory stores the word, which ends
+the cycle in which the macro's write enable is high. A position write stores
+the three position copies at the same edge. The cycles that bound COMPUTE are
+given in the table below for a step whose start command is applied at edge *a*
+in IDLE, and whose last cycle of COMPUTE ends at edge *d*.
+
+=====================================  ===========  =====================
+Write applied at                       Phase        Flag
+=====================================  ===========  =====================
+edge *a* or earlier                    IDLE         unchanged
+edge *a* + 1, first cycle of COMPUTE   COMPUTE      set
+edge *a* + 2 to edge *d* - 1           COMPUTE      set
+edge *d*, last cycle of COMPUTE        COMPUTE      set
+edge *d* + 1, first cycle of DRAIN     DRAIN        unchanged
+=====================================  ===========  =====================
+
+These edges can be found at the pins. A local flit sampled on ``west_flit`` at
+edge *n* while the local write queue is empty is applied at edge *n* + 3, if it
+is a register write or its memory is free. Local flits are applied in arrival
+order, at most one per edge, and a memory write waits for a cycle in which its
+memory is free. Every memory is free in CLEAR, IDLE and DRAIN, and in the first
+and the last cycle of COMPUTE. A start flit sampled at edge *n* on an empty
+queue is therefore applied at *a* = *n* + 3. A table write whose flit follows at
+edge *n* + 1 is applied at edge *n* + 4, in the first cycle of COMPUTE, and
+sets the flag, while one whose flit came at edge *n* - 1 is applied at edge
+*n* + 2 and does not. In the first cycle of DRAIN, which ends at edge *d* + 1,
+the drain reads word 0 of the three accumulator banks. When the east port holds
+a credit and no pass-through flit waits, the first force flit of the step is
+sampled on ``east_flit`` at edge *d* + 5. The timing of a step does not depend
+on local writes during COMPUTE, because a write waits for its memory and the
+sequencer never waits for a write.
 
 
 7  Testbench figures

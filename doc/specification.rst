@@ -222,7 +222,8 @@ every phase, and local writes are taken in every phase.
        begins COMPUTE.
    * - COMPUTE
      - Samples TRIPLET_COUNT, BEAD_COUNT, TABLE_SMIN and TABLE_SHIFT and
-       clears the counts and the energy sum of the step. Issues triplets 0 to
+       clears the counts, the energy sum and, in release 1.1, the late-write
+       flag of the step. Issues triplets 0 to
        TRIPLET_COUNT - 1, one every ``INTERVAL`` cycles, and waits until the
        last accumulator write is done. Then DRAIN.
    * - DRAIN
@@ -1034,6 +1035,12 @@ not scanned. In mode ``shift`` the case analysis holds ``scan_en`` at 1, and
 the test enable of each clock gate opens it. All registers then shift. In mode
 ``func`` it holds ``scan_en`` at 0.
 
+In release 1.1 the late-write flag is held in a spare flop (Section 17), which
+is on no chain. Stitching it in would cut a routed chain and change the shift
+order of the released layout, which a metal-only change must keep. The flag
+keeps its value through a shift, its one bit is seen in every status flit, and
+the scan check names it in its report.
+
 
 16  Sign-off goals
 ==================
@@ -1093,3 +1100,77 @@ and at the corners of Section 2.
 The first bound is the limit of Section 11 expressed in intervals. The second
 holds the difference between the 512-triplet and 256-triplet lists to 256
 intervals, so a list that stalls fails it.
+
+
+17  Release 1.1
+===============
+
+Release 1.1 is release 1.0 with one change, the late-write flag in bit 106 of
+the status flit (*HBU interface*, Section 6.1). It is made as a metal-only ECO
+on the routed layout of release 1.0, with spare cells alone, so that only the
+metal and via masks change. The RTL, testbench, model, constraints and flow of
+release 1.0 stay as released, and ``make`` still builds the 1.0 layout from
+them. The RTL and testbench of release 1.1 are patches in ``eco/``, which make
+applies to a copy in the build folder.
+
+17.1  Function
+--------------
+
+The flag is one register in ``hbu_control``, clocked by the control clock gate
+with the phase register. Reset and the start of a step (``begin_step``) clear
+it. Otherwise it is set when the phase is COMPUTE and one of the four memory
+write enables is high, which are the write strobes at the macros:
+
+* ``pos_request`` and ``pos_free``, which writes the three position copies,
+* ``topo0_request`` and ``topo0_free``, and ``topo1_request`` and ``topo1_free``,
+* ``table_write``.
+
+The drain puts the flag into bit 106 of the status flit, and bits [119:107]
+stay zero.
+
+17.2  Spare cells
+-----------------
+
+The ECO script (``eco/eco1.tcl``) finds each signal that the change joins by
+the pin that it serves in the 1.0 netlist: the write enable pins of the
+macros, the outputs of the phase register, the enable of the step clock gate,
+which is reset or the start of a step, and the data input of bit 106 of the
+flit register. For each new gate it takes the free spare cell of the needed
+kind nearest to the cells that the gate joins. The cells used are given in the
+table below, with the flag written *L*.
+
+===============  ============  ===============  ====================================================
+Instance         Cell          Place (um)       Function
+===============  ============  ===============  ====================================================
+``spare_59_4``   NOR2x1        130.19, 131.22   no position or table write
+``spare_56_4``   NOR2x1        33.48, 131.22    no topology write
+``spare_60_3``   NAND2x1       154.55, 131.22   not COMPUTE, from ``phase[1]`` and ``phase[0]``
+``spare_59_7``   AO22x1        131.38, 131.22   no memory write in COMPUTE
+``spare_59_5``   AOI21x1       130.52, 131.22   next *L*, cleared by reset or the start of a step
+``spare_59_8``   DFFHQNx1      131.87, 131.22   *L*, stored inverted on QN
+``spare_37_1``   INVx2         154.12, 71.01    *L*
+``spare_46_2``   INVx2         154.33, 90.99    force bit 106, inverted, beside the adder
+``spare_29_2``   INVx2         189.65, 51.03    force bit 106
+``spare_29_1``   INVx2         189.43, 51.03    status load, inverted
+``spare_29_7``   AO22x1        191.38, 51.03    bit 106: *L* when the status flit loads
+===============  ============  ===============  ====================================================
+
+The flop takes its clock from the leaf of the control clock tree nearest to
+it, 8.9 um away. The NOR2 that fed bit 106 of the flit register keeps its
+place with an open output. The force sum bit is taken through a pair of spare
+inverters ahead of the 40 um wire to the flit register, because the two small
+inverters and the NOR2 that carried it before, with the new multiplexer
+behind them, would miss setup on that path by 6 ps. Eleven cells of six groups
+are used, and the other 547 spare cells in 62 groups stay free.
+
+17.3  Layout
+------------
+
+The script disconnects the used spare cells from their tie nets, connects
+them, destroys the wires of the 28 nets that gained or lost a pin and routes
+those nets again in detail between the wires of all others. It adds, removes,
+moves and resizes no cell, and the filler cells stay in place, so no fill is
+removed or restored. Sign-off of release 1.1 (configuration ``hbu_eco1``)
+compares the layout with the routed 1.0 layout and keeps the ports, pins, pin
+order, outline, placement, base layers and clock tree, the last but for the
+flag flop, which joins the tree as a new sink.
