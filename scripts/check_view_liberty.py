@@ -34,8 +34,8 @@ INPUT_SLEW_TARGET = 20.0
 LOAD_POINTS = ("open", "heavy")
 
 # At a table point the models agree with flat timing to 2.0 ps on every bit at
-# SS and FF (the setup of one link input), and to 0.9 ps on the clock-to-output
-# arcs. An arc that lost its 5% derate moves by 10 to 35 ps.
+# SS, TT and FF (the setup of one link input), and to 0.9 ps on the
+# clock-to-output arcs. An arc that lost its 5% derate moves by 10 to 35 ps.
 TOLERANCE_PS = 3.0
 TOLERANCE_SHARE = 0.005
 

@@ -18,6 +18,8 @@ foreach vt {LVT RVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
+
+# The SRAM macros have one typical view, which serves every corner.
 foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
     read_liberty $lib_dir/$macro.lib
 }

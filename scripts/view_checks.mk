@@ -53,15 +53,16 @@ check-view-lef-bad: | $(VIEW_CHECKS)
 # ------------------------------------------------------------------------------
 # Timing models
 # ------------------------------------------------------------------------------
-# The models of SS and FF are compared, each in a session of its own corner.
-# $(1) is the folder of the models and $(2) the work folder.
-LIBERTY_CHECK = python3 scripts/check_view_liberty.py --model ss=$(1)/hbu_ss.lib --model ff=$(1)/hbu_ff.lib \
-                --work $(2)
+# The models of SS, TT and FF are compared, each in a session of its own
+# corner. $(1) is the folder of the models and $(2) the work folder.
+LIBERTY_CHECK = python3 scripts/check_view_liberty.py --model ss=$(1)/hbu_ss.lib --model tt=$(1)/hbu_tt.lib \
+                --model ff=$(1)/hbu_ff.lib --work $(2)
 
 define flat_liberty_timing
 rm -rf $(2) && mkdir -p $(2)
 $(call LIBERTY_CHECK,$(1),$(2)) prepare
 $(call run_view_check,scripts/check_view_liberty.tcl,$(2),ss)
+$(call run_view_check,scripts/check_view_liberty.tcl,$(2),tt)
 $(call run_view_check,scripts/check_view_liberty.tcl,$(2),ff)
 endef
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# skew_models.py : timing models with wrong arcs at SS and FF
+# skew_models.py : timing models with wrong arcs at every corner
 # ==============================================================================
 
 import argparse
@@ -16,6 +16,7 @@ import re
 FAULTS = [
     ("ss", r"west_flit\[40\]", "setup_rising", ("rise_constraint", "fall_constraint"), 15.0),
     ("ss", r"rst_n", "hold_rising", (), None),
+    ("tt", r"scan_in\[\d+\]", "hold_rising", ("rise_constraint", "fall_constraint"), -8.0),
     ("ff", r"east_flit\[\d+\]|east_valid|west_credit", "rising_edge", ("cell_rise", "cell_fall"), 12.0),
     ("ff", r"unit_id\[\d+\]", "setup_rising", ("rise_constraint", "fall_constraint"), -10.0),
 ]
@@ -87,7 +88,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    for corner in ("ss", "ff"):
+    for corner in ("ss", "tt", "ff"):
         skew(os.path.join(arguments.views, f"hbu_{corner}.lib"), os.path.join(arguments.out, f"hbu_{corner}.lib"),
              corner)
 
