@@ -181,21 +181,24 @@ early: $(BUILD)/3_place.odb
 signoff-bench:
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/hbu-function
 
-# Every stage is built again from the sources, then every check runs.
+# Every stage of 1.0 is built again from the sources, then every check runs,
+# and then the same for ECO 1 on the new 1.0 layout.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds final-picture module-picture check-floorplan check-power-sources
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks own-checks-bad
+	$(MAKE) eco-signoff
 
-# The release run is one sign-off run with the release bars, on a layout built
-# from the sources into an empty folder, then the hand-off views and their
-# checks. Its log is build/release.log.
+# The release run signs off 1.0 and ECO 1 with the release bars, on layouts
+# built from the sources into an empty folder, then builds the hand-off views
+# of the ECO's layout and checks them. Its log is build/release.log.
 release:
 	mkdir -p build
 	{ git describe --always --dirty; \
 	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release && \
-	  $(MAKE) --no-print-directory handoff check-views check-views-bad; } 2>&1 | tee build/release.log; \
+	  $(MAKE) --no-print-directory eco-handoff && \
+	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef $(lef))
@@ -213,7 +216,8 @@ check-floorplan-bad: | $(BUILD)
 	done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "faulty floorplan caught on $$(wc -l < $(BAD_FLOORPLAN)/expected.txt) checks"
 
-CI_STEPS := signoff-bench place equivalence early check-floorplan check-floorplan-bad check-power-sources
+CI_STEPS := signoff-bench eco-signoff-bench place equivalence early check-floorplan check-floorplan-bad \
+            check-power-sources
 
 # Every step runs, also after a failure, so one run shows all that fails.
 ci:

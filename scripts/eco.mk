@@ -66,8 +66,11 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
 	$(call merge_gds,$(ECO_BUILD))
 
-eco-picture: $(ECO_BUILD)/6_final.odb
+# The second picture marks the used spare cells and the rerouted nets.
+eco-picture: $(ECO_BUILD)/6_final.odb eco/eco1_picture.py
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_KEEP) $(ECO_BUILD)/6_final.png
+	$(KLAYOUT_PYTHON) eco/eco1_picture.py --def $(ECO_BUILD)/6_final.def --record $(ECO_BUILD)/eco1_changes.txt \
+	    $(foreach lef,$(LEFS),--lef $(lef)) --output $(ECO_BUILD)/eco1_changes.png
 
 endif
 
@@ -86,6 +89,11 @@ eco-signoff-bench: $(ECO_SOURCE)/design.json
 
 eco-own-checks:
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) OWN=$(ECO_OWN) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) own-checks
+
+# The hand-off views of release 1.1 come from the ECO's layout.
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_KEEP) handoff check-views check-views-bad
 
 # Sign-off of the ECO, after that of 1.0 in the same build folder.
 eco-signoff:
