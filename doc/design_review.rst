@@ -225,6 +225,14 @@ through it. The findings are listed in the table below.
        wire (*HBU specification*, Section 17.2).
      - sign-off timing of ``hbu_eco1``
    * - E-3
+     - A spare gate on the position write enable, whose AND3 already drives
+       the three position copies, sees a slew of 436 ps in sign-off at SS,
+       over the limit of 320 ps.
+     - minor
+     - The enable is formed again beside the AND3 from its inputs, with a
+       spare NAND2 and NOR2 (*HBU specification*, Section 17.2).
+     - sign-off electrical checks of ``hbu_eco1``
+   * - E-4
      - The flag flop is a spare flop without scan, so a stuck-at fault in it
        is not tested by the scan chains.
      - minor

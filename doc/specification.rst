@@ -1142,6 +1142,8 @@ table below, with the flag written *L*.
 ===============  ============  ===============  ====================================================
 Instance         Cell          Place (um)       Function
 ===============  ============  ===============  ====================================================
+``spare_58_3``   NAND2x1       83.75, 131.22    two inputs of the position write enable
+``spare_58_4``   NOR2x1        84.08, 131.22    position write enable, formed again
 ``spare_59_4``   NOR2x1        130.19, 131.22   no position or table write
 ``spare_56_4``   NOR2x1        33.48, 131.22    no topology write
 ``spare_60_3``   NAND2x1       154.55, 131.22   not COMPUTE, from ``phase[1]`` and ``phase[0]``
@@ -1156,18 +1158,27 @@ Instance         Cell          Place (um)       Function
 ===============  ============  ===============  ====================================================
 
 The flop takes its clock from the leaf of the control clock tree nearest to
-it, 8.9 um away. The NOR2 that fed bit 106 of the flit register keeps its
-place with an open output. The force sum bit is taken through a pair of spare
-inverters ahead of the 40 um wire to the flit register, because the two small
-inverters and the NOR2 that carried it before, with the new multiplexer
-behind them, would miss setup on that path by 6 ps. Eleven cells of six groups
-are used, and the other 547 spare cells in 62 groups stay free.
+it, 8.9 um away. Two places needed more than one gate, for the reasons below.
+
+* The position write enable is the output of an AND3 that drives the three
+  position copies with a slew of 375 ps, and any gate input on that net is
+  over the slew limit of 320 ps. It is therefore formed again beside the AND3
+  from the AND3's inputs, by a NAND2 and a NOR2 that takes the complement of
+  one input from the inverter ahead of it.
+* The force sum bit is taken through a pair of spare inverters ahead of the
+  40 um wire to the flit register, because the two small inverters and the
+  NOR2 that carried it before, with the new multiplexer behind them, would
+  miss setup on that path by 6 ps. That NOR2 keeps its place with an open
+  output.
+
+Thirteen cells of seven groups are used, and the other 545 spare cells in 62
+groups stay free.
 
 17.3  Layout
 ------------
 
 The script disconnects the used spare cells from their tie nets, connects
-them, destroys the wires of the 28 nets that gained or lost a pin and routes
+them, destroys the wires of the 33 nets that gained or lost a pin and routes
 those nets again in detail between the wires of all others. It adds, removes,
 moves and resizes no cell, and the filler cells stay in place, so no fill is
 removed or restored. Sign-off of release 1.1 (configuration ``hbu_eco1``)

@@ -134,7 +134,7 @@ if {![string match INV* [[$sum_inverter getMaster] getName]]} {
 }
 set sum [[$sum_inverter findITerm A] getNet]
 
-foreach {label net} [list pos_write $pos_write table_write $table_write topo0_write $topo0_write \
+foreach {label net} [list table_write $table_write topo0_write $topo0_write \
                          topo1_write $topo1_write phase1 $phase1 phase0_n $phase0_n \
                          step_enable $step_enable status_load $status_load sum $sum] {
     note [format "joins %-12s %s" $label [$net getName]]
@@ -209,13 +209,40 @@ set next    [take_spare AOI21x1 [centers $flag [driver_of $step_enable]]]
 set set     [take_spare AO22x1  [centers $next]]
 set compute [take_spare NAND2x1 [centers $set [driver_of $phase1] [find_inst $phase0_flop]]]
 set write_a [take_spare NOR2x1  [centers $set [driver_of $pos_write] [driver_of $table_write]]]
+
+# The position write enable is formed again beside its AND3 from the AND3's
+# inputs, because the AND3 drives three macros with a slew of 375 ps, and a
+# gate input on that net is over the limit of 320 ps. One input comes from an
+# inverter, whose own input gives its complement.
+set pos_gate [driver_of $pos_write]
+if {![string match AND3* [[$pos_gate getMaster] getName]]} {
+    error "eco1: [$pos_gate getName] drives the position write enable and is no AND3"
+}
+set pos_inputs [lmap pin {A B C} {[$pos_gate findITerm $pin] getNet}]
+set pos_complement {}
+foreach net $pos_inputs {
+    if {[string match INV* [[[driver_of $net] getMaster] getName]]} {
+        set pos_complement [[[driver_of $net] findITerm A] getNet]
+        set pos_inputs [lsearch -all -inline -not -exact $pos_inputs $net]
+        break
+    }
+}
+if {$pos_complement eq ""} {
+    error "eco1: no input of [$pos_gate getName] comes from an inverter"
+}
+foreach net [concat $pos_inputs [list $pos_complement]] {
+    note [format "joins %-12s %s" pos_write_in [$net getName]]
+}
+set pos_and  [take_spare NAND2x1 [centers $pos_gate]]
+set pos_copy [take_spare NOR2x1  [centers $pos_gate]]
 set write_b [take_spare NOR2x1  [centers $set [driver_of $topo0_write] [driver_of $topo1_write]]]
 set flag_p  [take_spare INVx2   [centers $flag [find_inst $flit_flop]]]
 set flit    [take_spare AO22x1  [centers [find_inst $flit_flop] [driver_of $status_load]]]
 set load_n  [take_spare INVx2   [centers $flit [driver_of $status_load]]]
 set sum_far [take_spare INVx2   [centers [driver_of $sum]]]
 set sum_near [take_spare INVx2  [centers $flit]]
-set used    [list $flag $next $set $compute $write_a $write_b $flag_p $flit $load_n $sum_far $sum_near]
+set used    [list $flag $next $set $compute $write_a $write_b $pos_and $pos_copy $flag_p $flit $load_n \
+                 $sum_far $sum_near]
 
 # The flop takes the nearest leaf of the tree under the control clock gate,
 # which clocks the phase register.
@@ -301,6 +328,8 @@ set late_write_next [new_net eco1_late_write_next]
 set late_set_n      [new_net eco1_late_set_n]
 set compute_n       [new_net eco1_compute_n]
 set write_a_n       [new_net eco1_write_n_a]
+set pos_and_n       [new_net eco1_pos_and_n]
+set pos_write_copy  [new_net eco1_pos_write]
 set write_b_n       [new_net eco1_write_n_b]
 set flit_late       [new_net eco1_flit_106]
 set status_load_n   [new_net eco1_status_load_n]
@@ -308,7 +337,13 @@ set sum_wire        [new_net eco1_sum_106_n]
 set sum_106         [new_net eco1_sum_106]
 
 # flag: cleared by reset and at the start of a step, set by a write in COMPUTE
-wire $write_a A  $pos_write
+wire $pos_and  A  [lindex $pos_inputs 0]
+wire $pos_and  B  [lindex $pos_inputs 1]
+wire $pos_and  Y  $pos_and_n
+wire $pos_copy A  $pos_and_n
+wire $pos_copy B  $pos_complement
+wire $pos_copy Y  $pos_write_copy
+wire $write_a A  $pos_write_copy
 wire $write_a B  $table_write
 wire $write_a Y  $write_a_n
 wire $write_b A  $topo0_write
@@ -397,6 +432,10 @@ set parasitics extracted
 source flow/reports.tcl
 report_clock_skew > $build/${stage}_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_limits.rpt
+set over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$over_limits} {
+    error "eco1: $over_limits pins over the slew or capacitance limit, see ${stage}_limits.rpt"
+}
 
 # Slack of every path that the change made or loaded, setup at SS and hold
 # at FF, with the full paths beside.
