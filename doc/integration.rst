@@ -282,6 +282,14 @@ The SRAM macros are not scanned. The models leave ``scan_en`` free, so they
 carry the arcs of both modes, and the top selects the mode by case analysis
 on its own ``scan_en`` source.
 
+In release 1.1 the spare flop ``spare_59_8`` holds the late-write flag, and it
+is on no chain. Stitching it in would cut a routed chain and change the shift
+order of the released layout, which a metal-only ECO must keep, so the chains
+and their lengths above are those of release 1.0. The flag holds its value
+through a shift. A test program sees no stuck-at fault of this one flop, while
+its value is seen at the pins in every status flit. The scan check of the
+release run names the flop in its report with this reason.
+
 
 7  Spare cells and ECOs
 =======================
@@ -305,6 +313,39 @@ is used must take its clock from the nearest leaf net of the clock tree, and
 its timing at both corners must be checked again, because that leaf gains a
 load. The ECO is signed off with a ``[frozen]`` table that names the used
 spares under ``except``.
+
+7.1  ECO 1
+----------
+
+Release 1.1 adds the late-write flag, bit 106 of the status flit (*HBU
+interface*, Section 6.1), as ECO 1 on the routed layout of release 1.0. The
+script ``eco/eco1.tcl`` uses 13 spare cells of seven groups and routes 33 nets
+again, and no cell is added, removed, moved or resized (*HBU specification*,
+Section 17). The spare cells that it used and those left for later ECOs are
+given in the table below.
+
+==============  ======  ==========================================  ======
+Kind            Used    Instances used                              Free
+==============  ======  ==========================================  ======
+INVx2           4       ``spare_29_1``, ``spare_29_2``,             120
+                        ``spare_37_1``, ``spare_46_2``
+NAND2x1         2       ``spare_58_3``, ``spare_60_3``              60
+NOR2x1          3       ``spare_56_4``, ``spare_58_4``,             59
+                        ``spare_59_4``
+AOI21x1         1       ``spare_59_5``                              61
+OAI21x1         0                                                   62
+AO22x1          2       ``spare_29_7``, ``spare_59_7``              60
+DFFHQNx1        1       ``spare_59_8``                              61
+==============  ======  ==========================================  ======
+
+The flop ``spare_59_8`` is clocked from ``clknet_leaf_0__010283_``, a leaf of
+the tree under the control clock gate, and is cleared by the synchronous
+reset through the logic of the flag. Group 29 has no inverter left, and group
+59 keeps only its NAND2, OAI21 and two inverters. Every tie cell stays, and a
+used group's tie net now holds only the inputs that are still free.
+
+7.2  Decaps
+-----------
 
 Decap cells fill up to half of the row gaps beside the clock tree and the
 force pipeline, 1,149 um2 in all. They have no Liberty view, so neither the
@@ -360,7 +401,7 @@ Check                                 What is compared
                                       final DEF, pins on tracks, each west pin at the height of its
                                       east partner, and the order of both edges
 ``scripts/check_view_liberty.py``     setup and hold of every input and clock-to-output of every
-                                      output of the SS and FF models against flat timing of
+                                      output of the SS, TT and FF models against flat timing of
                                       ``hbu.v`` with ``hbu.spef``, on every bit, within 3 ps or 0.5%
 ``scripts/check_view_ports.py``       ports of ``hbu.v`` and ``hbu_pg.v`` against the RTL, with
                                       VDD and VSS in the supply netlist only
@@ -381,8 +422,6 @@ The following is not part of the views or was not checked.
   for them, and LVS treats them as black boxes.
 * The timing and power of the SRAM macros come from typical-only views with a
   10% derate, so every figure that includes them is an estimate.
-* The TT model was not compared with flat timing. The SS and FF models were
-  compared on every port.
 * Hold at FF is +6.3 ps inside the block, on writes from ``u_control`` into
   the position copies. A top that times the block flat can lose 4 to 6 ps of
   it.
