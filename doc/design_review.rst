@@ -233,6 +233,17 @@ through it. The findings are listed in the table below.
        spare NAND2 and NOR2 (*HBU specification*, Section 17.2).
      - sign-off electrical checks of ``hbu_eco1``
    * - E-4
+     - Four faults of the flag logic change nothing at the pins, so no test can
+       see them: the flag set in IDLE, or in CLEAR, reset that does not clear
+       it, and a position write counted before its memory is free. Entering
+       COMPUTE always clears the flag, and a write that waits in COMPUTE is
+       still applied in COMPUTE.
+     - minor
+     - None needed. A mutant of that kind that the mutant check cannot prove
+       equivalent would stay a survivor. The mutant check of release 1.1 drew
+       none in the new logic.
+     - none
+   * - E-5
      - The flag flop is a spare flop without scan, so a stuck-at fault in it
        is not tested by the scan chains.
      - minor

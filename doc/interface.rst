@@ -331,7 +331,11 @@ These edges can be found at the pins. A local flit sampled on ``west_flit`` at
 edge *n* while the local write queue is empty is applied at edge *n* + 3, if it
 is a register write or its memory is free. Local flits are applied in arrival
 order, at most one per edge, and a memory write waits for a cycle in which its
-memory is free. Every memory is free in CLEAR, IDLE and DRAIN, and in the first
+memory is free. A flit that waits behind another is applied at the edge after
+it, under the same condition. CLEAR ends at the edge of its 256th write of
+each accumulator bank (edge *c*). A start held pending begins the step in the
+first cycle of IDLE, so a start held in CLEAR makes the cycle that ends at edge
+*c* + 2 the first of COMPUTE. Every memory is free in CLEAR, IDLE and DRAIN, and in the first
 and the last cycle of COMPUTE. A start flit sampled at edge *n* on an empty
 queue is therefore applied at *a* = *n* + 3. A table write whose flit follows at
 edge *n* + 1 is applied at edge *n* + 4, in the first cycle of COMPUTE, and
@@ -364,6 +368,16 @@ Line                              Definition
                                   was built with
 ``FIGURE pass_cycles N``          *p* of Section 3.5
 ================================  ============================================
+
+In every run the testbench predicts the late-write flag of each step from the
+local flits that it sends and the memory accesses that the macro models report,
+by the rules of Section 6.1, and a step whose flag depends on an edge that the
+pins do not give fails. In release 1.1 the run ``+test=late_write`` checks the
+flag itself: one write of each memory in COMPUTE, each to a word that the step
+does not read, writes in the first and the last cycle of COMPUTE and at the
+edges just outside them, writes in IDLE, CLEAR and DRAIN, a register write and
+writes outside the map in COMPUTE, the flag cleared at the next step, and
+resets in COMPUTE followed by a start held in CLEAR.
 
 For ``list_cycles`` and ``short_list_cycles``, *N* is the difference between
 the edge at which the start flit is sampled on ``west_flit`` and the edge at
