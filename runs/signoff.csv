@@ -17,3 +17,21 @@ hbu,sustained_ratio,1
 hbu,synth_cells,43770
 hbu,timed_endpoints,40352
 hbu,wire_length_um,295963
+hbu_eco1,bench_interval,2
+hbu_eco1,bench_list_cycles,1075
+hbu_eco1,bench_pass_cycles,3
+hbu_eco1,bench_short_list_cycles,563
+hbu_eco1,cell_area_um2,8080.25
+hbu_eco1,core_area_um2,29077.2
+hbu_eco1,die_area_um2,29872.3
+hbu_eco1,excepted_endpoints,0
+hbu_eco1,exceptions,2
+hbu_eco1,hold_slack_ns,0.006287
+hbu_eco1,list_intervals,537.5
+hbu_eco1,period_ns,0.941
+hbu_eco1,power_mw,56.1683
+hbu_eco1,setup_slack_ns,0.020112
+hbu_eco1,sustained_ratio,1
+hbu_eco1,synth_cells,43806
+hbu_eco1,timed_endpoints,40354
+hbu_eco1,wire_length_um,296455
