@@ -18,11 +18,16 @@ side from west to east, so that the east link of each copy meets the west link
 of its east neighbour. What the unit does and what is seen at its pins are
 given in *HBU specification* and *HBU interface*.
 
-These notes describe release 1.0, built by ``make release`` from commit
-``6dd2485`` (``runs/09-release.rst``), and every figure below comes from that
-run unless it names another. The hand-off views are built by ``make handoff``
-from the layout that passed sign-off, and they are listed in Section 8. Figures marked as estimates rest
-on the SRAM macros' typical-only views.
+These notes describe release 1.1, which is release 1.0 with ECO 1, the
+late-write flag in bit 106 of the status flit (*HBU interface*, Section 6.1).
+The ECO changes metal and vias only, so the outline, pins, placement, power
+grid and clock tree of release 1.0 hold for 1.1 (*HBU specification*,
+Section 17). Release 1.1 was built by ``make release`` from commit
+``9980836`` (``runs/11-release-1.1.rst``), and every figure below comes
+from that run unless it names another. The hand-off views are built by
+``make eco-handoff`` from the ECO's layout, which passed sign-off, and they are
+listed in Section 8. Figures marked as estimates rest on the SRAM macros'
+typical-only views.
 
 
 2  Outline and pins
@@ -223,8 +228,9 @@ above, the drop must be analysed again with the chip's positions.
 -------------------
 
 The figures of the block are given in the table below. They were measured by
-sign-off on the layout of the release run (``runs/09-release.rst``), from which
-the views are built, and both are estimates.
+sign-off on the ECO layout of the release run (``runs/11-release-1.1.rst``),
+from which the views are built, and both are estimates. They equal those of
+release 1.0 to 0.01%.
 
 ===================================  ======================
 Item                                 Value
@@ -355,7 +361,9 @@ models nor the power figures count them.
 =================
 
 The views are written to ``build/views`` by ``make handoff``, from the final
-layout in the build folder (``BUILD``, by default ``build/hbu``). The target
+layout in the build folder (``BUILD``, by default ``build/hbu``). The views of
+release 1.1 are built by ``make eco-handoff``, which runs the same target on
+the ECO layout in ``build/eco1``. The target
 builds the layout first where it is out of date. Each timing model is written
 in a session that loads only its own corner, because with several corners
 loaded every model was seen to take the clock-to-output of the slow one. The
@@ -406,6 +414,36 @@ Check                                 What is compared
 ``scripts/check_view_ports.py``       ports of ``hbu.v`` and ``hbu_pg.v`` against the RTL, with
                                       VDD and VSS in the supply netlist only
 ====================================  ================================================================
+
+The TT model is compared in the same way as the SS and FF models, in a
+session that reads the kit's TT cell libraries alone, while the SRAM macros'
+one typical view serves every corner. In the release run every input of the
+TT model agreed with flat timing to 1.9 ps on every bit, the setup of one link
+input being the largest difference, and every clock-to-output arc to 0.4 ps.
+The faulty TT model has the hold arcs of ``scan_in`` moved by 8 ps, and the
+check reports that class.
+
+The views of release 1.1 and their checksums are given in the table below,
+from the manifest of the release run. The abstract is that of release 1.0,
+byte for byte. ``hbu.sdc`` differs from that of 1.0 only in the register that
+stands for the mean clock arrival, which the flag flop's new clock load moved.
+
+================  ==========  ================================================================
+File              Bytes       SHA-256
+================  ==========  ================================================================
+``hbu.gds``       81,620,242  ``6f611a7ed38fb5413c0cd0c15b6accab5d3aedb2e46f091df9e8d945e5e9ffd7``
+``hbu.spef``      47,890,944  ``5279cf8bb711e4423788e737c370110bfa60542d47d3a047e31e51cbad06cec1``
+``hbu.lef``       49,979      ``59212fb35145cf0f8ef1722a35a89465157fa239a39da10a572d4734ae527ef1``
+``hbu.v``         6,513,000   ``f8727171cf47eb65f64e999f7fa5c409d9b7fd613c3b8a4381e515b3728f8992``
+``hbu_pg.v``      31,567,770  ``4e1bb52de646f0825ba142fa29e036528fa6643880d1a4ebd1f5effc3ff7246b``
+``hbu.sdc``       151,615     ``536aab4e9e0d801ceb416efe94605587a87c95e40f2ebb5d5629186f83e39692``
+``hbu_ss.lib``    797,856     ``07d8448b180c0339d6807ee757cc19e613e72f5255036a1ca58d5ecda3f8ad74``
+``hbu_tt.lib``    782,256     ``085db85c59583915912f32dfd91588fab0671dc29d34e1fcb117ec087c17ed13``
+``hbu_ff.lib``    773,006     ``7520e45d4b033a0e50dd10be931ef3a2ca5532a7028a8d8a546156785e382553``
+================  ==========  ================================================================
+
+The layout behind them is ``build/eco1/6_final.def``, SHA-256
+``f9e3a0c324d9da6a770edfd595a4929d5366dfdfe8203ae19824b5567f2d076a``.
 
 The models carry the 5% derate of their constraints in their setup and hold
 arcs, but not in their clock-to-output arcs. The top must therefore derate the

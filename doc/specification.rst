@@ -958,7 +958,9 @@ utilization with them is 53.30% (run 8, ``runs/08-spares-decap.rst``). Every spa
 ``spare_<group>_<member>``, the tie net ``spare_<group>_tie``. The gates are
 marked dont-touch, the flops are not, because the tree builder stops on a
 dont-touch register. Spare flops have no clock net and are on no scan chain.
-The flow's constraint check and the scan check leave them out by name.
+The flow's constraint check and the scan check leave them out by name. In
+release 1.1 the flop ``spare_59_8`` holds the late-write flag and is clocked
+(Section 17), and it stays on no chain (Section 15).
 
 12.5  Decoupling
 ----------------

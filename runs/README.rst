@@ -22,9 +22,12 @@ Run   Stage reached               Commit       WNS (ps)  TNS (ps)  Hold      Ove
 7     strap register, sign-off    ``545b49b``  +14.2     0         +11.8     0         0      52,482      8,141.8
 8     spares, decaps, sign-off    ``12d913d``  +20.1     0         +6.3      0         0      51,667      8,080.3
 9     release 1.0                 ``6dd2485``  +20.1     0         +6.3      0         0      51,667      8,080.3
+10    ECO 1 on the 1.0 layout     ``3235f47``  +20.1     0         +6.3      0         0      51,667      8,080.3
+11    release 1.1                 ``9980836``  +20.1     0         +6.3      0         0      51,667      8,080.3
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 
-Area is the standard-cell area in um2. Hold of run 2 is taken with an ideal
+Runs 10 and 11 are ECO 1, whose figures are those of its configuration
+``hbu_eco1``. Area is the standard-cell area in um2. Hold of run 2 is taken with an ideal
 clock before any hold repair. From run 3 on, WNS and hold are sign-off's
 figures on the extracted layout, hold at the fast corner, and DRC counts the
 deck's violations beyond the stock block's.
@@ -40,3 +43,5 @@ Records:
 * ``07-strap-register.rst``: registered ``unit_id``, SIGNOFF PASS
 * ``08-spares-decap.rst``: spare cells, decaps, centred feed points, SIGNOFF PASS
 * ``09-release.rst``: release run of 1.0, SIGNOFF PASS with ``--release``, checked views
+* ``10-eco1.rst``: ECO 1 on spare cells, the trials on the flag's path, SIGNOFF PASS of ``hbu_eco1``
+* ``11-release-1.1.rst``: release run of 1.1, SIGNOFF PASS of both levels with ``--release``, views of the ECO layout

@@ -11,32 +11,45 @@ hardened as one flat ASAP7 macro, level and top module `hbu`, at 1.0625 GHz
 
 ![Routed layout of hbu](doc/figures/hbu_routed.png)
 
-The picture shows the routed layout of the release run: the nine SRAM macros
-in one row along the north edge, with a channel at every pin edge, the link
-pins in the southern part of the west and east edges, and clock, reset and
-scan pins on the south edge. `doc/figures/hbu_placed_modules.png` shows the
-placement coloured by module.
+The picture shows the routed layout of release 1.1: the nine SRAM macros in
+one row along the north edge, with a channel at every pin edge, the link pins
+in the southern part of the west and east edges, and clock, reset and scan
+pins on the south edge. `doc/figures/hbu_eco1_changes.png` marks the spare
+cells and the rerouted nets of ECO 1, and `doc/figures/hbu_placed_modules.png`
+shows the placement coloured by module.
 
 ## Status
 
-This is release 1.0 of `hbu`, from commit `6dd2485`. `make release` on a clean
-checkout of that commit, into an empty build folder, rebuilt the layout to
-GDS, and `signoff run signoff/hbu.toml --release` printed
-`SIGNOFF PASS hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The project's own checks of the final netlist passed, each
-rejected its faulty input, and the hand-off views passed their checks against
-the layout (`runs/09-release.rst`). The layout is the one of run 8
-(`runs/08-spares-decap.rst`), with 558 spare cells for metal-only ECOs and
-decaps beside the clock tree and the force pipeline. `signoff/pending` holds
-nothing.
+This is release 1.1 of `hbu`: release 1.0 with ECO 1, which reports a
+position, topology or table write during COMPUTE in bit 106 of the status flit
+(the late-write flag, `doc/interface.rst`, Section 6.1). The ECO is made on
+the routed 1.0 layout with 13 spare cells and 33 rerouted nets, and no cell is
+added, removed, moved or resized. The 1.0 RTL, testbench, model, constraints
+and flow are unchanged, and the RTL, model and testbench of 1.1 are patches
+in `eco/` (`doc/specification.rst`, Section 17).
 
-The table below gives the targets of the specification against the figures
-of the release run. Bench figures come from the workload run of the testbench.
+`make release` on a clean checkout of commit `9980836`, into an empty
+build folder, rebuilt the 1.0 layout unchanged (DEF SHA-256 `8e7ee8ca...`, as
+in release 1.0), ran the ECO on it, and printed, with `--release`:
 
-| Target | Limit | Measured |
+    SIGNOFF PASS hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hbu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks passed on both final netlists and rejected their
+faulty inputs, which are made from the 1.0 netlist, and the hand-off views of
+the ECO layout passed their checks, the TT model included
+(`runs/11-release-1.1.rst`). No item is pending
+(there is no `signoff/pending`). Every figure below comes from that run unless the row says so.
+
+| Target | Limit | Measured, release 1.1 |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +20.1 ps (TT +264.3, FF +320.1) |
-| Setup in shift, 10 ns | slack >= 0 | +4,664 ps at SS |
-| Hold at SS, TT, FF | slack >= 0 | +22.4, +13.5, +6.3 ps |
+| Late-write flag, bit 106 of the status flit | set by a memory write in COMPUTE, edge by edge | `+test=late_write` and the flag predicted in all 11 runs: pass |
+| Metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; 13 spare cells used, 33 nets rerouted |
+| 1.0 database rebuilt | unchanged | final DEF SHA-256 `8e7ee8ca...`, as in release 1.0 |
+| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +20.1 ps (TT +264.2, FF +320.1) |
+| Setup in shift, 10 ns | slack >= 0 | +4,665 ps at SS |
+| Hold at SS, TT, FF | slack >= 0 | +23.6, +13.9, +6.3 ps |
+| New paths of the ECO, SS setup and FF hold | slack >= 0 | flag flop +300.7 and +46.6 ps, flit bit 106 +24.6 and +67.9 ps (1.0: +61.1 and +94.5) |
 | Port budgets, link ports | 376 ps in and out | met |
 | Port skew at port registers | 5% or 30 ps of the mean | 10.7 ps |
 | Workload list, 512 triplets | under 1,100 cycles (549.5 intervals) | 1,075 cycles (537.5 intervals) |
@@ -44,8 +57,8 @@ of the release run. Bench figures come from the workload run of the testbench.
 | Pass-through, west to east port register | at most 4 cycles | 3 cycles |
 | Initiation interval | 2 to 4 | 2 |
 | Bit-exact forces against the model | every flit | every flit of 7 cases |
-| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst slack +89.4 ps |
-| Placed cells | about 50,000 | 51,667 final, no fill or decap, 558 of them spare |
+| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst slack +89.2 ps |
+| Placed cells | about 50,000 | 51,667 final, no fill or decap, 558 of them spare, 545 still free |
 | Utilization at RTL freeze | 53% | 53.30% placed, with spares |
 | Outline | 211.68 x 141.12 um, 29,872.0 to 29,872.5 um2 | 211.68 x 141.12 um, 29,872.3 um2 |
 | SLVT share of cells | at most 25% | 0% |
@@ -53,9 +66,9 @@ of the release run. Bench figures come from the workload run of the testbench.
 | Power at TT, workload | none | 56.2 mW, 44.2 mW in macros (estimate) |
 | DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) |
 | Routing layers | M1 to M7 signals | M2 to M7, 0 router violations |
-| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, shift simulated |
+| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, shift simulated; the flag's spare flop on no chain |
 | Testbench coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.4% and 98.7%, 30 of 30 and 20 of 20 |
-| Hand-off views | checked against the layout | LEF, SS and FF models, netlist ports: pass |
+| Hand-off views | checked against the layout | LEF, SS, TT and FF models, netlist ports: pass |
 
 Open, or resting on estimates:
 
@@ -63,8 +76,12 @@ Open, or resting on estimates:
   those figures are estimates. The SRAMs are black boxes in the GDS, DRC and
   LVS, because the kit has no layout for them.
 - DRC ran on the windows that sign-off draws (66 of 330), not the whole die.
-  The kit has no antenna rules and no LVS deck, so antennas were not judged
-  and LVS traced the metal to the cells' pins.
+  For the ECO they held every wire of the rerouted signal nets and every used
+  spare cell. The kit has no antenna rules and no LVS deck, so antennas were
+  not judged and LVS traced the metal to the cells' pins.
+- The flag flop of ECO 1 is a spare flop on no scan chain, so the scan test
+  does not reach it (`doc/integration.rst`, Section 6). Four faults of the
+  flag logic are invisible at the pins (`doc/design_review.rst`, E-4).
 - The decaps have no Liberty view, and no dynamic drop was analysed.
 - Hold at FF is +6.3 ps, on writes into the position copies. A top can lose
   4 to 6 ps of that in flat timing.
@@ -76,12 +93,16 @@ Open, or resting on estimates:
   ports or the macro pins (`doc/design_review.rst`, V-2).
 - The timing models carry no derate on their clock-to-output arcs. The top
   must derate the model cells, as `doc/integration.rst` says.
+- `tests/model/test_model.py` of release 1.0 stops on the folders of faulty
+  inputs in `tests/cases/`. The patched copy of 1.1 runs it, and it passes
+  there.
 - `make` rebuilds by file dates, so a fresh checkout runs every stage again.
 
 ## Use
 
 The project needs the installed `signoff` command (the sign-off, configured in
-`signoff/hbu.toml`), OpenROAD, Verilator, Python 3 and the ASAP7 platform of
+`signoff/hbu.toml` for release 1.0 and `signoff/hbu_eco1.toml` for ECO 1),
+OpenROAD, KLayout, Verilator, GNU patch, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and
 equivalence tools, with their versions and the step that each runs, are listed
 in `tools/README.rst`.
@@ -90,45 +111,52 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the testbench in sign-off (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the flow through global placement and repair, equivalence of the
+It runs the testbench in sign-off for release 1.0 (`lock`, `design`, `bench`,
+`coverage`, `mutants`) and for the patched copy of ECO 1 (`lock`, `design`,
+`bench`), the flow through global placement and repair, equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF, the
 floorplan and scan check (also on a bad floorplan, which it must reject), and
 a check that the committed IR feed points are those that the floorplan gives.
 
-`make signoff` rebuilds the design from an empty build folder to GDS (about
-2 minutes of layout) and runs the whole sign-off (about 10 minutes, up to
-36 GB of memory). It then runs the project's own checks of the final netlist
-(scan shift through every chain, four-state reset, the one-cycle accumulate
-loop, SLVT share), each also on a faulty input that it must reject. Results go
-to `build/hbu`, and sign-off's reports to `build/signoff/hbu`. Other targets
-are `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `picture`,
-`final-picture`, `module-picture`, `power-sources`, `worst-paths`,
-`equivalence`, `early` and `clean`.
+`make signoff` rebuilds release 1.0 from an empty build folder to GDS and
+signs it off, then applies the patches of `eco/` to a copy in `build/eco1/src`,
+synthesizes the patched RTL, runs the ECO script `eco/eco1.tcl` on the routed
+1.0 database, merges its GDS, proves it equal to the patched RTL and signs it
+off (about 35 minutes in all, up to 36 GB of memory). After each sign-off it
+runs the project's own checks of that final netlist (scan shift through every
+chain, four-state reset, the one-cycle accumulate loop, SLVT share), and for
+1.0 also on faulty inputs that they must reject. Results go to `build/hbu` and
+`build/eco1`, and sign-off's reports to `build/signoff/hbu` and
+`build/signoff/hbu_eco1`. Other targets are `synth`, `floorplan`, `place`,
+`cts`, `route`, `final`, `gds`, `picture`, `final-picture`, `module-picture`,
+`eco-source`, `eco-synth`, `eco`, `eco-gds`, `eco-picture`,
+`eco-equivalence`, `power-sources`, `worst-paths`, `equivalence`, `early` and
+`clean`.
 
 `make handoff` writes the views for chip integration into `build/views`: GDS,
 LEF abstract, Liberty models at SS, TT and FF, netlists with and without
 supplies, SPEF and the SDC of the port budgets, with a manifest of sizes and
-checksums. `make check-views` holds the abstract, the SS and FF models and the
+checksums. `make check-views` holds the abstract, the three models and the
 netlists' ports to the final layout and the RTL, and `make check-views-bad`
 shows that each check rejects a faulty view. `make release` runs
-`make signoff` with the release bars of the sign-off command, then the
-hand-off and both view checks, and logs all of it to `build/release.log`.
-`doc/integration.rst` gives the integration notes.
+`make signoff` with the release bars of the sign-off command, then builds the
+views of the ECO layout (`make eco-handoff`) and checks them, and logs all of
+it to `build/release.log`. `doc/integration.rst` gives the integration notes.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, layout picture |
+| `doc/` | specification, interface, integration notes, design review, layout pictures |
+| `eco/` | patches of release 1.1, the ECO script and its picture |
 | `model/` | bit-exact reference model, test case generator, saturation bounds |
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench of release 1.0 |
 | `tests/` | generated cases, unit benches, model self-test, faulty inputs of the own checks |
 | `constraints/` | SDC of modes `func` and `shift` |
 | `flow/` | floorplan, pins, power grid, scan, spares, placement, decaps, routing, pictures and views |
-| `scripts/` | floorplan check, own checks of the final netlist, view checks, feed points, hand-off targets |
+| `scripts/` | floorplan check, own checks of the final netlist, view checks, feed points, hand-off and ECO targets |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of 1.0 and ECO 1, locked limits, open items |
 | `runs/` | table and records of the runs |
