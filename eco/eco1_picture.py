@@ -4,8 +4,12 @@
 # ==============================================================================
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from module_picture import read_def, read_lef_sizes, render  # noqa: E402
 
 MACRO_COLOUR = 0x606060
 SPARE_COLOUR = 0x404040
@@ -16,16 +20,6 @@ WIRE_COLOUR  = 0xffd700
 # the size of the picture.
 WIRE_WIDTH = 0.8
 MARK_SIZE  = 3.0
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        with open(path) as stream:
-            text = stream.read()
-        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
-            sizes[name] = (float(width), float(height))
-    return sizes
 
 
 def read_record(path):
@@ -41,27 +35,17 @@ def read_record(path):
     return used, nets
 
 
-def read_def(path, wanted):
+def read_wires(path, wanted):
+    """Routed segments of the wanted nets, each a list of points in um."""
     with open(path) as stream:
         text = stream.read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
-    if not (units and die and components and nets):
-        sys.exit(f"eco1_picture: {path} lacks units, die area, components or nets")
+    if not (units and nets):
+        sys.exit(f"eco1_picture: {path} lacks units or nets")
     scale = int(units.group(1))
 
-    cells = {}
-    pattern = r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
-    for entry in components.group(1).split(";"):
-        match = re.match(pattern, entry, re.S)
-        if match:
-            name, master, x, y, orient = match.groups()
-            cells[name] = (master, int(x) / scale, int(y) / scale, orient)
-
-    # Each routed segment is a list of points, where '*' repeats a coordinate
-    # of the point before.
+    # A point's '*' repeats that coordinate of the point before it.
     wires = {}
     for entry in nets.group(1).split(";"):
         match = re.match(r"\s*-\s+(\S+)", entry)
@@ -76,13 +60,11 @@ def read_def(path, wanted):
             if len(points) > 1:
                 segments.append(points)
         wires[match.group(1)] = segments
-    missing = sorted(set(wanted) - set(wires))
-    return [int(value) / scale for value in die.groups()], cells, wires, missing
+    return wires, sorted(set(wanted) - set(wires))
 
 
 def draw(die, cells, sizes, used, wires, output, width):
     import klayout.db as db
-    import klayout.lay as lay
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -111,23 +93,7 @@ def draw(die, cells, sizes, used, wires, output, width):
         for points in segments:
             top.shapes(layers["wire"][0]).insert(db.DPath([db.DPoint(x, y) for x, y in points], WIRE_WIDTH))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(layout, False)
-    for name, (layer, colour) in layers.items():
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{layout.get_info(layer).layer}/0@1"
-        properties.fill_color = colour
-        properties.frame_color = 0xc0c0c0 if name == "die" else colour
-        properties.dither_pattern = 0
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_fit()
-    height = int(width * (die[3] - die[1]) / (die[2] - die[0]))
-    view.save_image(output, width, height)
+    render(layout, layers, die, output, width)
 
 
 def main():
@@ -141,7 +107,8 @@ def main():
 
     used, nets = read_record(args.record)
     signal_nets = [net for net in nets if not re.fullmatch(r"spare_\d+_tie", net)]
-    die, cells, wires, missing = read_def(args.def_path, set(signal_nets))
+    die, cells, _ = read_def(args.def_path)
+    wires, missing = read_wires(args.def_path, set(signal_nets))
     if missing:
         sys.exit(f"eco1_picture: no such net in the DEF: {', '.join(missing)}")
     draw(die, cells, read_lef_sizes(args.lef), set(used), wires, args.output, args.width)

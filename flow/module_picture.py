@@ -97,7 +97,6 @@ def assign_modules(cells, nets):
 
 def draw(die, cells, sizes, group, output, width):
     import klayout.db as db
-    import klayout.lay as lay
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -124,11 +123,18 @@ def draw(die, cells, sizes, group, output, width):
         elif name in group:
             box(GROUPS[group[name]][0], x, y, w, h)
 
+    render(layout, layers, die, output, width)
+
+
+def render(layout, layers, die, output, width):
+    """Saves the layout as a picture, each layer in its solid colour."""
+    import klayout.lay as lay
+
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    index = view.show_layout(layout, False)
+    view.show_layout(layout, False)
     for name, (layer, colour) in layers.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(layer).layer}/0@1"
