@@ -14,7 +14,6 @@ set_propagated_clock [all_clocks]
 set_wire_values
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set log   [open $build/eco1_changes.txt w]
 
 proc note {text} {
