@@ -52,6 +52,20 @@ cells_resized       0
 nets_rerouted       33
 ==================  =====
 
+The rerouted nets are listed below, from the script's record.
+
+::
+
+    new        eco1_compute_n, eco1_flit_106, eco1_late_set_n, eco1_late_write,
+               eco1_late_write_n, eco1_late_write_next, eco1_pos_and_n,
+               eco1_pos_write, eco1_status_load_n, eco1_sum_106,
+               eco1_sum_106_n, eco1_write_n_a, eco1_write_n_b
+    existing   _009448_, _010518_, _011334_, _011424_, _011487_, _011518_,
+               _011792_, _013496_, clknet_leaf_0__010283_, net5243, net530,
+               net586, net9897
+    tie nets   spare_29_tie, spare_37_tie, spare_46_tie, spare_56_tie,
+               spare_58_tie, spare_59_tie, spare_60_tie
+
 Ports, pins, pin order, outline, placement, base layers and the clock tree
 were unchanged, the tree but for ``spare_59_8``, the one name under
 ``except``. The wire grew by 491 um and 149 vias.
