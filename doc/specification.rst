@@ -1130,8 +1130,8 @@ write enables is high, which are the write strobes at the macros:
 The drain puts the flag into bit 106 of the status flit, and bits [119:107]
 stay zero. A write counts in the cycle in which its macro's write enable is
 high, by the phase of that same cycle. Writes in the first and the last cycle
-of COMPUTE therefore set the flag, and a write in the cycle in which the start
-command is applied, or in the first cycle of DRAIN, does not. *HBU interface*,
+of COMPUTE therefore set the flag, and a write applied before the start
+command takes effect, or in the first cycle of DRAIN, does not. *HBU interface*,
 Section 6.1, gives these cycles edge by edge at the pins. In release 1.0 bit
 106 is always 0.
 
