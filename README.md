@@ -44,7 +44,7 @@ the ECO layout passed their checks, the TT model included
 | Target | Limit | Measured, release 1.1 |
 |---|---|---|
 | Late-write flag, bit 106 of the status flit | set by a memory write in COMPUTE, edge by edge | `+test=late_write` and the flag predicted in all 11 runs: pass |
-| Metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0, 0; 13 spare cells used, 33 nets rerouted |
+| Metal-only ECO | no cell added, removed, moved or resized | none of each, with 13 spare cells used and 33 nets rerouted |
 | 1.0 database rebuilt | unchanged | final DEF SHA-256 `8e7ee8ca...`, as in release 1.0 |
 | Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +20.1 ps (TT +264.2, FF +320.1) |
 | Setup in shift, 10 ns | slack >= 0 | +4,665 ps at SS |
@@ -66,7 +66,7 @@ the ECO layout passed their checks, the TT model included
 | Power at TT, workload | none | 56.2 mW, 44.2 mW in macros (estimate) |
 | DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) |
 | Routing layers | M1 to M7 signals | M2 to M7, 0 router violations |
-| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, shift simulated; the flag's spare flop on no chain |
+| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, shift simulated, the flag's spare flop on no chain |
 | Testbench coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.4% and 98.7%, 30 of 30 and 20 of 20 |
 | Hand-off views | checked against the layout | LEF, SS, TT and FF models, netlist ports: pass |
 
