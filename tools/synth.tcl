@@ -13,7 +13,12 @@ set_thread_count $env(SYNTH_THREADS)
 # Libraries
 # ------------------------------------------------------------------------------
 # LVT comes first, so flops and clock buffers are LVT and the time unit is ps.
-foreach vt {LVT RVT} {
+# A speed grade may add SLVT (SYNTH_VTS).
+set vts {LVT RVT}
+if {[info exists env(SYNTH_VTS)] && $env(SYNTH_VTS) ne ""} {
+    set vts $env(SYNTH_VTS)
+}
+foreach vt $vts {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
@@ -27,6 +32,9 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if {"SLVT" in $vts} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
     read_lef $platform/lef/$macro.lef
 }
@@ -37,6 +45,9 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF*
+}
+if {[info exists env(SYNTH_DONT_USE)] && $env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use $env(SYNTH_DONT_USE)
 }
 
 # ------------------------------------------------------------------------------

@@ -10,7 +10,8 @@ TOOL_CPUS      ?= 0-7
 # Synthesis
 # ------------------------------------------------------------------------------
 define run_synthesis
-SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL)" \
+SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SDC_FUNC) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	RTL_FILES="$(RTL)" \
 	taskset -c $(TOOL_CPUS) gatesyn tools/synth.tcl > $(BUILD)/1_synth.log 2>&1 \
 	|| { tail -20 $(BUILD)/1_synth.log; exit 1; }
 endef
@@ -20,8 +21,9 @@ endef
 # ------------------------------------------------------------------------------
 # $(1) is the stage script in flow/, which also names the log.
 define run_layout
-BUILD_DIR=$(BUILD) taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) \
-	flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 \
+BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_VTS="$(VTS)" FLOW_DONT_USE="$(DONT_USE)" \
+	FLOW_MACRO_HOLD=$(MACRO_HOLD) \
+	taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1).log; exit 1; }
 endef
 
@@ -31,6 +33,13 @@ define run_layout_script
 BUILD_DIR=$(2) START_DIR=$(BUILD) taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) \
 	$(1) > $(2)/$(basename $(notdir $(1))).log 2>&1 \
 	|| { tail -20 $(2)/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+# $(1) is a report script that reads a stage of $(BUILD), and $(2) its log.
+define run_report
+BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_VTS="$(VTS)" \
+	taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
