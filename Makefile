@@ -6,9 +6,9 @@ SHELL    := /bin/bash
 TOP      := hbu
 BUILD    ?= build/hbu
 RTL      ?= rtl/hbu_pkg.sv $(filter-out rtl/hbu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC := constraints/hbu_func.sdc
-SDC_ALL  := $(SDC_FUNC) constraints/hbu_shift.sdc constraints/hbu_common.tcl
-SIGNOFF  := signoff/hbu.toml
+SDC_FUNC ?= constraints/hbu_func.sdc
+SDC_ALL  := $(sort $(SDC_FUNC) constraints/hbu_func.sdc constraints/hbu_shift.sdc constraints/hbu_common.tcl)
+SIGNOFF  ?= signoff/hbu.toml
 # --record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
@@ -16,9 +16,17 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEF_DIR  := $(PLATFORM)/lef
 LIB_DIR  := $(PLATFORM)/lib/NLDM
 MACROS   := fakeram7_256x32 fakeram_256x64 fakeram_256x128
+# A speed grade may add SLVT cells, to layout repair alone or to synthesis too.
+VTS      ?= LVT RVT
+SYNTH_VTS ?= $(VTS)
+# Cells that a speed grade bars beside those of the synthesis script and flow
+DONT_USE ?=
+# Hold slack that the clock tree stage keeps at every SRAM input, in ps (empty: none beyond repair)
+MACRO_HOLD ?=
 LEFS     := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(if $(filter SLVT,$(VTS)),$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef) \
             $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
-LIBERTY  := $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+LIBERTY  := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -130,7 +138,8 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(FINAL_SCRIPTS) $(SDC_ALL)
 
 # The kit has no layout of the SRAMs, so they stay empty cells in the GDS
 # and sign-off treats them as black boxes.
-CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+            $(if $(filter SLVT,$(VTS)),$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds)
 
 gds: $(BUILD)/6_final.gds
 
@@ -236,3 +245,4 @@ clean:
 include scripts/handoff.mk
 include scripts/view_checks.mk
 include scripts/eco.mk
+include scripts/grade.mk

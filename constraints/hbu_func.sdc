@@ -1,11 +1,13 @@
 # ==============================================================================
 # hbu_func.sdc : functional mode at 1.0625 GHz
 # ==============================================================================
+# A speed grade sets hbu_period_ps and hbu_link_budget_ps before it sources
+# this file (hbu_1200_func.sdc); without them the figures of hbu hold.
 
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
-set period 941
+set period [expr {[info exists hbu_period_ps] ? $hbu_period_ps : 941}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
@@ -28,10 +30,11 @@ set outside [at_mean_arrival clk]
 # Link to the abutted neighbours
 set link_inputs  [get_ports {west_flit[*] west_valid east_credit}]
 set link_outputs [get_ports {east_flit[*] east_valid west_credit}]
-set_input_delay  {*}$outside -max 376 $link_inputs
-set_input_delay  {*}$outside -min 0   $link_inputs
-set_output_delay {*}$outside -max 376 $link_outputs
-set_output_delay {*}$outside -min 0   $link_outputs
+set link_budget  [expr {[info exists hbu_link_budget_ps] ? $hbu_link_budget_ps : 376}]
+set_input_delay  {*}$outside -max $link_budget $link_inputs
+set_input_delay  {*}$outside -min 0            $link_inputs
+set_output_delay {*}$outside -max $link_budget $link_outputs
+set_output_delay {*}$outside -min 0            $link_outputs
 
 # Reset, strap and scan
 set half_period  [expr {0.5 * $period}]

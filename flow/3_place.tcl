@@ -6,7 +6,7 @@ set stage 3_place
 source flow/setup.tcl
 
 read_db $build/2_floorplan.odb
-read_constraints constraints/hbu_func.sdc
+read_constraints $func_sdc
 
 # Shift paths run through the same flops as capture, so the scan enable is left
 # free here and repair sees both. Reports put the case analysis back.

@@ -7,7 +7,7 @@ set corners {slow fast}
 source flow/setup.tcl
 
 read_db $build/3_place.odb
-read_constraints constraints/hbu_func.sdc
+read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
 
 set_wire_values
@@ -34,7 +34,7 @@ clock_tree_synthesis \
 # mean register arrival at each corner, as sign-off reads it.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_constraints constraints/hbu_func.sdc
+read_constraints $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 

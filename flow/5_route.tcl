@@ -8,7 +8,7 @@ source flow/setup.tcl
 
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/hbu_func.sdc
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
@@ -59,12 +59,30 @@ repair_routed_timing \
     -extract_args  [list -ext_model_file $extraction_rules] \
     -route_args    [list -bottom_routing_layer M2 -top_routing_layer M7]
 
+# With three threshold voltages every round of the repair above is undone,
+# because its trial fill finds no fillers (tools/README.rst). Hold is then
+# repaired once more, and the SRAM inputs padded, with plain incremental
+# routing.
+if {[info exists ::env(FLOW_MACRO_HOLD)] && $::env(FLOW_MACRO_HOLD) ne ""} {
+    extract_parasitics -ext_model_file $extraction_rules
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 8
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+    source flow/macro_hold.tcl
+}
+
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 # Plain fillers only, with no decaps, whose M1 shapes could break spacing to
 # wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L}
+set fillers {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L}
+if {"SLVT" in $vts} {
+    lappend fillers FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+filler_placement $fillers
 global_connect
 
 # ------------------------------------------------------------------------------

@@ -8,7 +8,7 @@ source flow/setup.tcl
 
 read_db $build/5_route.odb
 set ::clock_tree_built 1
-read_constraints constraints/hbu_func.sdc
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set_wire_values
 set_case_analysis 0 [get_ports scan_en]

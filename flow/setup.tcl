@@ -8,12 +8,25 @@ set build    $::env(BUILD_DIR)
 set top      hbu
 set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 
+# A speed grade names its own functional constraints and threshold voltages.
+set func_sdc constraints/hbu_func.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+    set func_sdc $::env(FLOW_SDC)
+}
+set vts {LVT RVT}
+if {[info exists ::env(FLOW_VTS)]} {
+    set vts $::env(FLOW_VTS)
+}
+
 # ------------------------------------------------------------------------------
 # Layouts
 # ------------------------------------------------------------------------------
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if {"SLVT" in $vts} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
 }
@@ -31,7 +44,7 @@ define_corners {*}$corners
 
 foreach corner $corners {
     set suffix [dict get $corner_files $corner]
-    foreach vt {LVT RVT} {
+    foreach vt $vts {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
@@ -49,6 +62,9 @@ foreach corner $corners {
 proc restrict_cells {} {
     # Repair may not add flops without a scan twin, scan flops or fractional sizes.
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+    if {[info exists ::env(FLOW_DONT_USE)] && $::env(FLOW_DONT_USE) ne ""} {
+        set_dont_use $::env(FLOW_DONT_USE)
+    }
 }
 
 proc set_wire_values {} {
