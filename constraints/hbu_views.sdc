@@ -5,7 +5,9 @@
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
-create_clock -name clk -period 941 [get_ports clk]
+# The session sets hbu_period_ps to the period of the functional constraints,
+# so that a speed grade's models are written at its own clock.
+create_clock -name clk -period $hbu_period_ps [get_ports clk]
 
 # The top sets its own uncertainty on every path that crosses the boundary, so
 # none is added here.

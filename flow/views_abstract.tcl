@@ -10,7 +10,7 @@ set views    $::env(VIEWS_DIR)
 # ------------------------------------------------------------------------------
 # Libraries at SS
 # ------------------------------------------------------------------------------
-foreach vt {LVT RVT} {
+foreach vt $::env(FLOW_VTS) {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
@@ -35,7 +35,7 @@ read_spef $build/6_final.spef
 # the reference register resolved, so it reads without the sign-off's own SDC
 # procedures.
 set ::clock_tree_built 1
-read_sdc constraints/hbu_func.sdc
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -digits 3 $views/hbu.sdc
 

@@ -60,7 +60,7 @@ link_design hbu_pair
 # the top's tree may spend on skew between neighbours. The clock must be
 # propagated, because with an ideal clock the timer takes the block's insertion
 # delay out of the arcs and reads the link 22 to 40 ps better.
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $::env(VIEW_PERIOD) [get_ports clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
@@ -73,14 +73,37 @@ set_timing_derate -late  1.05 -cell_delay
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
+proc worst_slack {through side corner} {
+    get_property [lindex [find_timing_paths -through $through -path_delay $side -corner $corner] 0] slack
+}
+
+# Worst link path of both directions
 set links [get_pins {u_east/west_flit[*] u_east/west_valid u_west/east_credit}]
 set report [open $views/log/link.rpt w]
 foreach corner $corners {
-    set setup [get_property [lindex [find_timing_paths -through $links -path_delay max -corner $corner] 0] slack]
-    set hold  [get_property [lindex [find_timing_paths -through $links -path_delay min -corner $corner] 0] slack]
-    puts $report [format "%-4s setup slack %7.1f ps   hold slack %7.1f ps" $corner $setup $hold]
+    puts $report [format "%-4s setup slack %7.1f ps   hold slack %7.1f ps" $corner \
+        [worst_slack $links max $corner] [worst_slack $links min $corner]]
 }
+
+# Each direction alone
+set directions [dict create \
+    "flit and valid" [get_pins {u_east/west_flit[*] u_east/west_valid}] \
+    "credit"         [get_pins u_west/east_credit]]
+puts $report ""
+puts $report "Clock period $::env(VIEW_PERIOD) ps. Flit and valid run from u_west to u_east, the credit back."
+puts $report ""
+puts $report [format "%-16s %-8s %10s %11s" Direction Corner "Setup (ps)" "Hold (ps)"]
+dict for {direction through} $directions {
+    foreach corner $corners {
+        puts $report [format "%-16s %-8s %10.1f %11.1f" $direction $corner \
+            [worst_slack $through max $corner] [worst_slack $through min $corner]]
+    }
+}
+puts $report ""
 close $report
-foreach corner $corners {
-    report_checks -through $links -path_delay min_max -corner $corner -digits 1 >> $views/log/link.rpt
+
+dict for {direction through} $directions {
+    foreach corner $corners {
+        report_checks -through $through -path_delay min_max -corner $corner -digits 1 >> $views/log/link.rpt
+    }
 }

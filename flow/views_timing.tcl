@@ -14,7 +14,7 @@ set model    hbu_$::env(VIEW_CORNER)
 # ------------------------------------------------------------------------------
 # Each corner gets a session of its own. With several corners loaded, every
 # model was seen to get the clock-to-output of the slow one.
-foreach vt {LVT RVT} {
+foreach vt $::env(FLOW_VTS) {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
@@ -32,6 +32,7 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
 # ------------------------------------------------------------------------------
 read_db   $build/6_final.odb
 read_spef $build/6_final.spef
+set hbu_period_ps $::env(VIEW_PERIOD)
 read_sdc  constraints/hbu_views.sdc
 set_propagated_clock [all_clocks]
 

@@ -11,7 +11,7 @@ set corner   [string toupper $::env(VIEW_CORNER)]
 # ------------------------------------------------------------------------------
 # Libraries of this corner alone
 # ------------------------------------------------------------------------------
-foreach vt {LVT RVT} {
+foreach vt $::env(FLOW_VTS) {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
@@ -28,6 +28,7 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
 # Final layout and the constraints of the models
 # ------------------------------------------------------------------------------
 read_db  $build/6_final.odb
+set hbu_period_ps $::env(VIEW_PERIOD)
 read_sdc constraints/hbu_views.sdc
 set_propagated_clock [all_clocks]
 

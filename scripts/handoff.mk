@@ -5,6 +5,9 @@
 VIEWS        ?= build/views
 VIEW_CORNERS := ss tt ff
 
+# The views are timed at the clock period of the functional constraints, in ps.
+VIEW_PERIOD ?= $(shell tclsh flow/views_period.tcl $(SDC_FUNC))
+
 include tools/handoff.mk
 
 .PHONY: views handoff
@@ -22,8 +25,8 @@ views: $(HANDOFF_VIEWS) $(VIEWS)/log/link.rpt $(VIEWS)/log/link_flat.rpt
 $(VIEWS)/log:
 	mkdir -p $@
 
-$(VIEWS)/hbu_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef constraints/hbu_views.sdc \
-                    flow/views_timing.tcl | $(VIEWS)/log
+$(VIEWS)/hbu_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef constraints/hbu_views.sdc $(SDC_FUNC) \
+                    flow/views_timing.tcl flow/views_period.tcl | $(VIEWS)/log
 	$(call run_views,views_timing,hbu_$*,$*)
 
 $(ABSTRACT_VIEWS) &: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_ALL) flow/views_abstract.tcl | $(VIEWS)/log
@@ -40,11 +43,11 @@ $(VIEWS)/hbu.spef: $(BUILD)/6_final.spef | $(VIEWS)/log
 # ------------------------------------------------------------------------------
 # The models are timed as the top will see them, and the netlist with its
 # parasitics flat, to compare the two.
-$(VIEWS)/log/link.rpt $(VIEWS)/log/hbu_pair.v &: $(TIMING_VIEWS) flow/views_link.tcl
+$(VIEWS)/log/link.rpt $(VIEWS)/log/hbu_pair.v &: $(TIMING_VIEWS) $(SDC_FUNC) flow/views_link.tcl
 	$(call run_views,views_link,link)
 	head -3 $(VIEWS)/log/link.rpt
 
-$(VIEWS)/log/link_flat.rpt: $(VIEWS)/log/hbu_pair.v $(VIEWS)/hbu.v $(VIEWS)/hbu.spef flow/views_flat.tcl
+$(VIEWS)/log/link_flat.rpt: $(VIEWS)/log/hbu_pair.v $(VIEWS)/hbu.v $(VIEWS)/hbu.spef $(SDC_FUNC) flow/views_flat.tcl
 	$(call run_views,views_flat,link_flat)
 	head -3 $@
 

@@ -7,9 +7,17 @@ BAD_VIEWS   := tests/cases/views_bad
 
 include tools/view_checks.mk
 
-VIEW_CHECK_LIST := check-view-lef check-view-liberty check-view-ports
+# A level that must fit the slot of a released one names that one's abstract,
+# whose pins its own must keep.
+REFERENCE_LEF ?=
 
-.PHONY: check-views check-views-bad $(VIEW_CHECK_LIST) $(addsuffix -bad,$(VIEW_CHECK_LIST))
+VIEW_CHECK_LIST := check-view-lef check-view-liberty check-view-ports
+ifneq ($(REFERENCE_LEF),)
+VIEW_CHECK_LIST += check-view-reference
+endif
+
+.PHONY: check-views check-views-bad check-view-reference check-view-reference-bad $(VIEW_CHECK_LIST) \
+        $(addsuffix -bad,$(VIEW_CHECK_LIST))
 
 $(VIEW_CHECKS):
 	mkdir -p $@
@@ -92,3 +100,17 @@ check-view-ports-bad: | $(VIEW_CHECKS)
 	@$(call expect_failure,$(PORTS_CHECK) --netlist $(BAD_VIEWS)/ports/hbu.v \
 	    --supply-netlist $(BAD_VIEWS)/ports/hbu_pg.v > $(VIEW_CHECKS)/ports_bad.txt,$\
 	    $(VIEW_CHECKS)/ports_bad.txt,$(BAD_VIEWS)/ports/expected.txt)
+
+# ------------------------------------------------------------------------------
+# Pins of the released abstract
+# ------------------------------------------------------------------------------
+REFERENCE_CHECK = python3 scripts/check_view_reference.py
+
+check-view-reference: | $(VIEW_CHECKS)
+	$(REFERENCE_CHECK) --lef $(VIEWS)/hbu.lef --reference $(REFERENCE_LEF) > $(VIEW_CHECKS)/reference.txt; \
+	status=$$?; cat $(VIEW_CHECKS)/reference.txt; exit $$status
+
+check-view-reference-bad: | $(VIEW_CHECKS)
+	@$(call expect_failure,$(REFERENCE_CHECK) --lef $(BAD_VIEWS)/reference/hbu.lef \
+	    --reference $(BAD_VIEWS)/reference/reference.lef > $(VIEW_CHECKS)/reference_bad.txt,$\
+	    $(VIEW_CHECKS)/reference_bad.txt,$(BAD_VIEWS)/reference/expected.txt)
