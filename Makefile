@@ -172,7 +172,7 @@ $(BUILD)/3_place_modules.png: $(BUILD)/3_place.odb flow/module_picture.py
 	    $(foreach lef,$(LEFS),--lef $(lef)) --output $@
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
-	BUILD_DIR=$(BUILD) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(BUILD) FLOW_VTS="$(VTS)" PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
 
 # ------------------------------------------------------------------------------

@@ -251,3 +251,70 @@ through it. The findings are listed in the table below.
        released shift order. Its value is seen in every status flit, and the
        scan check names it.
      - scan check of the ECO's netlist
+
+4  Speed grade 1200
+===================
+
+The grade was reviewed against the plan of the grade and its locked limits,
+with the released design's records and the kit's Liberty files, and again
+after the first runs of the released flow at 833 ps. The findings are listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G-1
+     - With 333 ps outside on each side of a link, each copy may use
+       833 - 333 - 28 = 472 ps inside, so two abutted copies at their limits
+       need 972 ps for the path between them, while both pass their own
+       sign-off.
+     - serious
+     - Link budgets of 403 ps in and 403 ps out, which add up to at least the
+       period less the setup uncertainty (Section 18.1 of the specification).
+     - port budgets in sign-off, and the flat timing of two abutted copies
+       (*HBU integration notes*, Section 10)
+   * - G-2
+     - The accumulate loop has +89.2 ps at 941 ps with 240 ps of read data,
+       which leaves a miss of about 19 ps at 833 ps with the released cells.
+     - serious
+     - Synthesis at 833 ps builds the loop's adder for the grade's period,
+       and layout repair may give its cones SLVT (Section 18.2).
+     - the accumulate loop check on the grade's final netlist
+   * - G-3
+     - In release 1.0 the position-copy write data has +6.3 ps of hold at
+       FF, so a top that loses 4 to 6 ps in flat timing keeps at most
+       2.3 ps.
+     - serious
+     - Each SRAM input under +20 ps after routing gets delay cells in front
+       of it alone (Section 18.2), with no global hold margin.
+     - the hold margin check at the SRAM pins on the grade's final netlist
+   * - G-4
+     - SLVT on every cone that fails at 833 ps could pass the cap of 25% of
+       cells.
+     - minor
+     - Synthesis maps to LVT and RVT, and repair swaps failing cones alone,
+       after the full adder is barred; the slack histogram of each stage
+       shows how few endpoints stay within 30 ps.
+     - the Vt share check, and the slack histograms in the grade's run
+       record
+   * - G-5
+     - In the released flow at 833 ps the deepest carry-save rows are
+       ripples of four to six ``FAx1`` cells, and the force pipeline misses
+       by 53 ps after routing with 11% SLVT.
+     - serious
+     - ``FAx1`` is barred in synthesis and repair for the grade.
+     - sign-off timing of ``hbu_1200``
+   * - G-6
+     - With three threshold voltages every round of the routed repair is
+       undone, because its trial fill finds no fillers, so hold stays as the
+       global route left it (+3.8 ps at FF in the flow's timing).
+     - minor
+     - The route stage repairs hold once more, and pads the SRAM inputs,
+       with plain incremental routing.
+     - sign-off hold slack at FF, and the hold margin check at the SRAM pins

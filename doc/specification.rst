@@ -1192,3 +1192,89 @@ removed or restored. Sign-off of release 1.1 (configuration ``hbu_eco1``)
 compares the layout with the routed 1.0 layout and keeps the ports, pins, pin
 order, outline, placement, base layers and clock tree, the last but for the
 flag flop, which joins the tree as a new sink.
+
+18  Speed grade 1200
+====================
+
+Speed grade 1200 (level ``hbu_1200``) is the function of release 1.1 at 833 ps
+(1.2 GHz) at SS, 0.63 V, 100 C. It is placed and routed anew in the outline,
+pins and pin order of release 1.0, so that it drops into the same slot of a
+row, and abutted copies of either release line up. The RTL, testbench, model
+and cases are those of release 1.1 unchanged, so closure is physical. Every
+requirement of ``hbu`` holds for the grade, except the clock period, the link
+port budgets and the macro power, which follow the clock.
+
+18.1  Targets
+-------------
+
+The targets that differ from those of ``hbu``, or that the grade adds, are
+given in the table below.
+
+=============================================  ================================
+Target                                         Grade 1200
+=============================================  ================================
+clock ``clk`` in ``func``, at SS               833 ps, 28 ps setup and 8 ps hold uncertainty
+link ports, input and output budget            403 ps each
+other ports                                    50% of the period
+macro power for the drop analysis              3.39, 1.81 and 1.02 mW
+hold slack at every SRAM input pin, FF         at least +10 ps
+SLVT share of cells                            at most 25%
+outline, pins and pin order                    those of release 1.0
+late-write flag flop                           on a scan chain
+=============================================  ================================
+
+The two budgets of one link add up to 806 ps, at least the period less the
+setup uncertainty (805 ps). Each copy that meets its own budgets then uses at
+most 833 - 28 - 403 = 402 ps inside on either side of the link, and two
+abutted copies need at most 402 + 402 + 28 = 832 ps for the register to
+register path between them.
+
+18.2  Vt and sizing plan
+------------------------
+
+Release 1.0 closed at 941 ps with +20.1 ps. Its ten worst setup endpoints are
+carry-save rows of the cosine, gradient, angular and reciprocal square root
+units, 12 to 22 gates behind launch flops of 77 to 129 ps, and the accumulate
+loop has +89.2 ps with 240 ps of read data. At 833 ps the force pipeline
+misses by about 90 ps before any change. The plan below was drawn from the
+paths of the released flow run at 833 ps (``runs/12-grade-1200.rst``,
+attempt 1).
+
+* **Adders.** The deepest rows of the carry-save trees are ripples of four to
+  six ``FAx1`` cells, each 30 to 70 ps at SS with output slews of 60 to 95 ps.
+  ``FAx1`` is barred in synthesis and in repair, so the trees are built of
+  XOR2, XNOR2, MAJ and AOI/OAI gates. This costs about 7,000 cells and 5% of
+  cell area and moves the placed slack wall from -69 ps to -4 ps.
+* **Threshold voltages.** Synthesis maps to LVT and RVT alone, as for
+  ``hbu``. The layout repair may swap any cell of a failing cone to SLVT, which
+  it does on about 8% of the cells, a third of the cap of 25%. Synthesis with
+  SLVT offered put 13% of its cells on SLVT and still missed its own estimate,
+  so SLVT is left to the repair, which sees the placed wires.
+* **Flops.** No flop is upsized or swapped to another Vt. Scan flops are kept
+  out of repair as for ``hbu``, and the slack wall after the adder change
+  does not ask for faster flops. The accumulate loop keeps the flops of
+  release 1.0.
+* **Hold.** The SRAM inputs keep +10 ps at FF by delay on those endpoints
+  alone. After routing, each SRAM input under +20 ps in the flow's own
+  timing gets delay cells (``HB1xp67``) in front of it alone, with
+  ``set_dont_touch``, and the route is completed again. All other endpoints
+  keep the hold margins of ``hbu``.
+
+18.3  Layout
+------------
+
+The grade uses the stage scripts of ``hbu`` with the grade's variables: the
+functional constraints ``constraints/hbu_1200_func.sdc``, which set the period
+and link budgets and read ``hbu_func.sdc``, the SLVT libraries for layout, the
+barred full adder and the hold target at the SRAM inputs. The floorplan, macro
+row, spare cells, decaps and power grid are those of ``hbu``. Sign-off
+(configuration ``hbu_1200``) compares the layout with the routed layout of
+release 1.0 and keeps the ports, pins, pin order and outline.
+
+With three threshold voltages in the rows, every round of the routed repair
+is taken back, because its trial fill finds no fillers for the implant
+layers. The route stage therefore repairs hold once more after it, with plain
+incremental routing, and pads the SRAM inputs in the same way.
+
+The late-write flag flop is an ordinary register of the patched RTL, so it is
+swapped to a scan flop and stitched into a chain with every other flop.

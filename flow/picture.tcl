@@ -8,6 +8,9 @@ set build    $::env(BUILD_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if {[info exists ::env(FLOW_VTS)] && "SLVT" in $::env(FLOW_VTS)} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
     read_lef $platform/lef/$macro.lef
 }
