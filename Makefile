@@ -42,6 +42,59 @@ UTILIZATION ?= 0.53
 include tools/tools.mk
 include scripts/own_checks.mk
 
+# ------------------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------------------
+# A stage is keyed on the content of its inputs, not on their dates, so that a
+# build folder stays valid in a fresh checkout. Its stamp holds the SHA-256 of
+# every file that the stage reads and the settings that change its result, and
+# is rewritten only when these change. The stage depends on its stamp alone.
+# The product of the stage before is hashed like any other input, so a stage
+# that is redone with the same result stops there. The recipes of this file
+# are not hashed: after changing one, delete the stamp of its stage.
+STAMPS := $(BUILD)/inputs
+
+# Kit files and the helper that the constraints source
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SDC_HELPER := /opt/signoff/sdc.tcl
+cell_liberty = $(foreach vt,$(1),$(foreach corner,$(2),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib.gz))
+SYNTH_KIT  := $(TECH_LEF) $(LEFS) $(call cell_liberty,$(SYNTH_VTS),SS) $(MACRO_LIBERTY)
+LAYOUT_KIT := $(TECH_LEF) $(LEFS) $(call cell_liberty,$(VTS),SS FF) $(MACRO_LIBERTY) $(PLATFORM)/setRC.tcl \
+              $(PLATFORM)/openRoad/make_tracks.tcl $(PLATFORM)/rcx_patterns.rules
+
+define newline
+
+
+endef
+quote = '$(subst ','\'',$(1))'
+
+# Variables that a command macro names, but for the folder, CPUs and threads
+open  := (
+close := )
+reference := $$$(open)%$(close)
+command_variables = $(sort $(filter-out BUILD TOOL_CPUS SYNTH_THREADS LAYOUT_THREADS 1 2,$(patsubst $(reference),%, \
+                    $(filter $(reference),$(subst $$$(open), $$$(open),$(subst $(close),$(close) ,$(value $(1))))))))
+
+# $(1) input files, $(2) make variables, $(3) command macros. A command is
+# taken as written, with the values of the variables that it names, so thread
+# counts and CPU lists stay out, as they do not change the products.
+#
+# A stamp line starts with +, so that it runs also under -n and -t. A dry run
+# then lists the stages whose own inputs changed, and those after them once
+# their products change. make -t takes over a folder built without stamps,
+# when its products are current.
+dry_run = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+stamp = @bash scripts/stamp.sh $(dry_run) $@ $(1) -- \
+        $(foreach name,$(2) $(foreach command,$(3),$(call command_variables,$(command))),$(call quote,$(name) = $($(name)))) \
+        $(foreach name,$(3),$(call quote,$(name) = $(subst $(newline), ,$(value $(name)))))
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: all synth floorplan place cts route final gds picture final-picture module-picture \
         power-sources check-power-sources equivalence early signoff signoff-bench check-floorplan \
         check-floorplan-bad ci clean release
@@ -57,28 +110,41 @@ $(BUILD):
 # ------------------------------------------------------------------------------
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: $(RTL) $(SDC_ALL) tools/synth.tcl | $(BUILD)
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha256 | $(BUILD)
 	$(run_synthesis)
+
+$(STAMPS)/1_synth.sha256: FORCE
+	+$(call stamp,$(RTL) $(SDC_ALL) $(SDC_HELPER) tools/synth.tcl $(SYNTH_KIT),,run_synthesis)
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json &: $(BUILD)/1_synth.v flow/floorplan.py
-	python3 flow/floorplan.py --netlist $< $(foreach lef,$(LEFS),--lef $(lef)) \
+$(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json &: $(STAMPS)/floorplan_plan.sha256
+	python3 flow/floorplan.py --netlist $(BUILD)/1_synth.v $(foreach lef,$(LEFS),--lef $(lef)) \
 	    --utilization $(UTILIZATION) $(if $(DIE_WIDTH),--die-width $(DIE_WIDTH)) \
 	    --tcl $(BUILD)/floorplan_plan.tcl --json $(BUILD)/floorplan.json
 
-$(BUILD)/pins.tcl $(BUILD)/pins.json &: $(BUILD)/1_synth.v $(BUILD)/floorplan.json flow/pins.py
-	python3 flow/pins.py --netlist $< --floorplan $(BUILD)/floorplan.json \
+$(STAMPS)/floorplan_plan.sha256: $(BUILD)/1_synth.v FORCE
+	+$(call stamp,$(BUILD)/1_synth.v flow/floorplan.py $(LEFS),UTILIZATION DIE_WIDTH)
+
+$(BUILD)/pins.tcl $(BUILD)/pins.json &: $(STAMPS)/pins.sha256
+	python3 flow/pins.py --netlist $(BUILD)/1_synth.v --floorplan $(BUILD)/floorplan.json \
 	    --tcl $(BUILD)/pins.tcl --json $(BUILD)/pins.json
+
+$(STAMPS)/pins.sha256: $(BUILD)/1_synth.v $(BUILD)/floorplan.json FORCE
+	+$(call stamp,$(BUILD)/1_synth.v $(BUILD)/floorplan.json flow/pins.py)
 
 FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/setup.tcl flow/floorplan.tcl flow/tapcells.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/floorplan_plan.tcl $(BUILD)/pins.tcl $(FLOORPLAN_SCRIPTS)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha256
 	$(call run_layout,2_floorplan)
+
+$(STAMPS)/2_floorplan.sha256: $(BUILD)/1_synth.v $(BUILD)/floorplan_plan.tcl $(BUILD)/pins.tcl FORCE
+	+$(call stamp,$(BUILD)/1_synth.v $(BUILD)/floorplan_plan.tcl $(BUILD)/pins.tcl $(FLOORPLAN_SCRIPTS) \
+	    $(LAYOUT_KIT),,run_layout)
 
 # The feed points of the IR analysis lie under the bumps of the chip above and
 # follow the outline. check-power-sources fails when the committed list is not
@@ -97,33 +163,43 @@ check-power-sources: $(BUILD)/2_floorplan.odb
 # ------------------------------------------------------------------------------
 place: $(BUILD)/3_place.odb
 
-PLACE_SCRIPTS := flow/3_place.tcl flow/setup.tcl flow/scan_stitch.tcl flow/checks.tcl flow/reports.tcl
+PLACE_SCRIPTS := flow/3_place.tcl flow/setup.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl \
+                 flow/reports.tcl
 
-$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) $(SDC_ALL)
+$(BUILD)/3_place.odb: $(STAMPS)/3_place.sha256
 	$(call run_layout,3_place)
 	cat $(BUILD)/3_place_summary.txt
+
+$(STAMPS)/3_place.sha256: $(BUILD)/2_floorplan.odb FORCE
+	+$(call stamp,$(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) $(SDC_ALL) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 cts: $(BUILD)/4_cts.odb
 
-CTS_SCRIPTS := flow/4_cts.tcl flow/setup.tcl flow/checks.tcl flow/reports.tcl
+CTS_SCRIPTS := flow/4_cts.tcl flow/setup.tcl flow/decap.tcl flow/checks.tcl flow/reports.tcl
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(CTS_SCRIPTS) $(SDC_ALL)
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha256
 	$(call run_layout,4_cts)
 	cat $(BUILD)/4_cts_summary.txt
+
+$(STAMPS)/4_cts.sha256: $(BUILD)/3_place.odb FORCE
+	+$(call stamp,$(BUILD)/3_place.odb $(CTS_SCRIPTS) $(SDC_ALL) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 route: $(BUILD)/5_route.odb
 
-ROUTE_SCRIPTS := flow/5_route.tcl flow/setup.tcl flow/checks.tcl flow/reports.tcl
+ROUTE_SCRIPTS := flow/5_route.tcl flow/setup.tcl flow/macro_hold.tcl flow/checks.tcl flow/reports.tcl
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_ALL)
+$(BUILD)/5_route.odb: $(STAMPS)/5_route.sha256
 	$(call run_layout,5_route)
 	cat $(BUILD)/5_route_summary.txt
+
+$(STAMPS)/5_route.sha256: $(BUILD)/4_cts.odb FORCE
+	+$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_ALL) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -132,9 +208,12 @@ final: $(BUILD)/6_final.odb
 
 FINAL_SCRIPTS := flow/6_final.tcl flow/setup.tcl flow/reports.tcl
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(FINAL_SCRIPTS) $(SDC_ALL)
+$(BUILD)/6_final.odb: $(STAMPS)/6_final.sha256
 	$(call run_layout,6_final)
 	cat $(BUILD)/6_final_summary.txt
+
+$(STAMPS)/6_final.sha256: $(BUILD)/5_route.odb FORCE
+	+$(call stamp,$(BUILD)/5_route.odb $(FINAL_SCRIPTS) $(SDC_ALL) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
 
 # The kit has no layout of the SRAMs, so they stay empty cells in the GDS
 # and sign-off treats them as black boxes.
@@ -152,8 +231,14 @@ klayout -zz -r flow/merge_gds.py -rd design=$(1)/6_final.def -rd output=$(1)/6_f
 tail -3 $(1)/6_final_gds.log
 endef
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
+# $(1) is the folder of the final DEF.
+gds_inputs = $(1)/6_final.def flow/merge_gds.py $(PLATFORM)/KLayout/asap7.lyt $(TECH_LEF) $(LEFS) $(CELL_GDS)
+
+$(BUILD)/6_final.gds: $(STAMPS)/6_final.gds.sha256
 	$(call merge_gds,$(BUILD))
+
+$(STAMPS)/6_final.gds.sha256: $(BUILD)/6_final.odb FORCE
+	+$(call stamp,$(call gds_inputs,$(BUILD)),,merge_gds)
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -167,13 +252,21 @@ module-picture: $(BUILD)/3_place_modules.png
 # KLayout's Python module draws the placement with one colour a module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(BUILD)/3_place_modules.png: $(BUILD)/3_place.odb flow/module_picture.py
+$(BUILD)/3_place_modules.png: $(STAMPS)/3_place_modules.png.sha256
 	$(KLAYOUT_PYTHON) flow/module_picture.py --def $(BUILD)/3_place.def \
 	    $(foreach lef,$(LEFS),--lef $(lef)) --output $@
 
-$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+$(STAMPS)/3_place_modules.png.sha256: $(BUILD)/3_place.odb FORCE
+	+$(call stamp,$(BUILD)/3_place.def flow/module_picture.py $(LEFS))
+
+$(BUILD)/%.png: $(STAMPS)/%.png.sha256
 	BUILD_DIR=$(BUILD) FLOW_VTS="$(VTS)" PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
+
+# Stamps made by a pattern rule would be deleted as intermediate files.
+.PRECIOUS: $(STAMPS)/%.png.sha256
+$(STAMPS)/%.png.sha256: $(BUILD)/%.odb FORCE
+	+$(call stamp,$(BUILD)/$*.def flow/picture.tcl $(TECH_LEF) $(LEFS),VTS)
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -9,6 +9,7 @@ ECO_COPIED  := rtl tb model tests design.json
 ECO_SIGNOFF := signoff/hbu_eco1.toml
 ECO_OWN     := build/own-eco1
 ECO_SIGNOFF_OUT := build/signoff/hbu_eco1
+ECO_STAMPS  := $(ECO_BUILD)/inputs
 
 # The RTL list is read when the copy exists, so it is taken in the shell.
 ECO_RTL = $(ECO_SOURCE)/rtl/hbu_pkg.sv $$(LC_ALL=C ls $(ECO_SOURCE)/rtl/*.sv | grep -v '/hbu_pkg.sv$$' | tr '\n' ' ')
@@ -34,7 +35,7 @@ $(ECO_BUILD):
 # to a copy, whose design.json names the copied files.
 eco-source: $(ECO_SOURCE)/design.json
 
-$(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) | $(ECO_BUILD)
+$(ECO_SOURCE)/design.json: $(ECO_STAMPS)/eco-source.sha256 | $(ECO_BUILD)
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
@@ -42,13 +43,20 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) | 
 	    patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 
+# Python's caches change with the dates of their sources, so they stay out.
+ECO_INPUTS = $(ECO_PATCHES) $(shell find $(ECO_COPIED) -name __pycache__ -prune -o -type f -print | LC_ALL=C sort)
+
+$(ECO_STAMPS)/eco-source.sha256: FORCE
+	+$(call stamp,$(ECO_INPUTS))
+
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------
-# Sign-off compares the layout after the ECO with this netlist.
+# Sign-off compares the layout after the ECO with this netlist. The run of
+# make on the ECO's folder checks the stamp of the synthesis there.
 eco-synth: $(ECO_BUILD)/1_synth.v
 
-$(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json $(SDC_ALL) tools/synth.tcl
+$(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json FORCE
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" $@
 
 # ------------------------------------------------------------------------------
@@ -56,21 +64,34 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json $(SDC_ALL) tools/synth.tcl
 # ------------------------------------------------------------------------------
 eco: $(ECO_BUILD)/6_final.odb
 
-$(ECO_BUILD)/6_final.odb: $(BUILD)/6_final.odb eco/eco1.tcl flow/setup.tcl flow/reports.tcl $(SDC_ALL) \
-                          | $(ECO_BUILD)
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco1.sha256 | $(ECO_BUILD)
 	$(call run_layout_script,eco/eco1.tcl,$(ECO_BUILD))
 	cat $(ECO_BUILD)/eco1_paths.txt
 
+# The script reads the constraints of 1.0 and the layout cells of LVT and RVT.
+$(ECO_STAMPS)/eco1.sha256: $(BUILD)/6_final.odb FORCE
+	+$(call stamp,$(BUILD)/6_final.odb eco/eco1.tcl flow/setup.tcl flow/reports.tcl constraints/hbu_func.sdc \
+	    constraints/hbu_common.tcl $(SDC_HELPER) $(LAYOUT_KIT),,run_layout_script)
+
 eco-gds: $(ECO_BUILD)/6_final.gds
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/6_final.gds.sha256
 	$(call merge_gds,$(ECO_BUILD))
 
+$(ECO_STAMPS)/6_final.gds.sha256: $(ECO_BUILD)/6_final.odb FORCE
+	+$(call stamp,$(call gds_inputs,$(ECO_BUILD)),,merge_gds)
+
 # The second picture marks the used spare cells and the rerouted nets.
-eco-picture: $(ECO_BUILD)/6_final.odb eco/eco1_picture.py
+eco-picture: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/eco1_changes.png
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_KEEP) $(ECO_BUILD)/6_final.png
+
+$(ECO_BUILD)/eco1_changes.png: $(ECO_STAMPS)/eco1_changes.png.sha256
 	$(KLAYOUT_PYTHON) eco/eco1_picture.py --def $(ECO_BUILD)/6_final.def --record $(ECO_BUILD)/eco1_changes.txt \
-	    $(foreach lef,$(LEFS),--lef $(lef)) --output $(ECO_BUILD)/eco1_changes.png
+	    $(foreach lef,$(LEFS),--lef $(lef)) --output $@
+
+$(ECO_STAMPS)/eco1_changes.png.sha256: $(ECO_BUILD)/6_final.odb FORCE
+	+$(call stamp,$(ECO_BUILD)/6_final.def $(ECO_BUILD)/eco1_changes.txt eco/eco1_picture.py flow/module_picture.py \
+	    $(LEFS))
 
 endif
 

@@ -46,12 +46,12 @@ G1200_KEEP      := -o $(G1200_BUILD)/6_final.odb -o $(G1200_BUILD)/6_final.def -
 g1200-handoff: $(G1200_BUILD)/design.json
 	$(MAKE) --no-print-directory VIEWS=$(G1200_REFERENCE) -o $(BUILD)/6_final.odb -o $(BUILD)/6_final.spef \
 	    $(G1200_REFERENCE)/hbu.lef
-	$(G1200_MAKE) $(G1200_KEEP) VIEWS=$(G1200_VIEWS) VIEW_CHECKS=$(G1200_VIEWS)/checks \
+	+$(G1200_MAKE) $(G1200_KEEP) VIEWS=$(G1200_VIEWS) VIEW_CHECKS=$(G1200_VIEWS)/checks \
 	    REFERENCE_LEF=$(G1200_REFERENCE)/hbu.lef handoff check-views check-views-bad
 
 # g1200-STEP runs any other STEP of the flow or the checks on the grade's folder.
 g1200-%: $(G1200_BUILD)/design.json
-	$(G1200_MAKE) $*
+	+$(G1200_MAKE) $*
 
 endif
 
