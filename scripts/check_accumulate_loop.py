@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import gzip
 import hashlib
 import json
 import os
@@ -15,9 +16,19 @@ import sys
 BANKS = 3
 SUM_BITS = 3 * 40
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_accumulate_loop.tcl")
+PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 
 # read_spef warns of each net or pin that it names and the netlist lacks.
 SPEF_MISMATCH = re.compile(r"^Warning \d+: .*\.spef line \d+, .*(not found|not connected)")
+# link_design makes a black box of every cell that no Liberty file defines.
+BLACK_BOX = re.compile(r"^Warning \d+: .* module (\S+) not found\. Creating black box")
+
+# The kit's clock gates put the condition "enable or test enable" on a falling
+# CLK to GCLK arc. A tied enable makes it true, and the timer then drops the
+# default arc, which alone carries the rising edge, so the flops behind such a
+# gate lose their clock. The checks read copies without that condition.
+GATE_CONDITION = re.compile(r'(related_pin : "CLK";\s*sdf_cond : [^;]*;\s*timing_sense : [^;]*;\s*'
+                            r'timing_type : combinational_fall;)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";')
 
 
 def sha256(path):
@@ -26,6 +37,31 @@ def sha256(path):
         for block in iter(lambda: source.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def clock_gate_copies(paths, folder):
+    """Files to read, each one that holds the clock gate condition copied without it, and the arcs changed."""
+    os.makedirs(folder, exist_ok=True)
+    result = []
+    changed = 0
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as source:
+            text = source.read()
+        text, count = GATE_CONDITION.subn(r"\1", text)
+        if count:
+            path = os.path.join(folder, os.path.basename(path).removesuffix(".gz"))
+            with open(path, "w") as target:
+                target.write(text)
+            changed += count
+        result.append(path)
+    return result, changed
+
+
+def unlinked_cells(log_lines):
+    """Masters that the timer made black boxes of, fill, tap and decap cells left out."""
+    masters = {match.group(1) for match in map(BLACK_BOX.match, log_lines) if match}
+    return sorted(master for master in masters if not master.startswith(PHYSICAL))
 
 
 def read_table(path):
@@ -110,8 +146,9 @@ def main():
     # --------------------------------------------------------------------------
     shutil.rmtree(args.out, ignore_errors=True)
     os.makedirs(args.out)
+    libraries, gate_arcs = clock_gate_copies(args.liberty, os.path.join(args.out, "liberty"))
     environment = dict(os.environ,
-                       LOOP_LIBERTY=" ".join(os.path.abspath(path) for path in args.liberty),
+                       LOOP_LIBERTY=" ".join(os.path.abspath(path) for path in libraries),
                        LOOP_NETLIST=os.path.abspath(args.netlist),
                        LOOP_SPEF=os.path.abspath(args.spef),
                        LOOP_SDC=os.path.abspath(args.sdc),
@@ -135,6 +172,11 @@ def main():
     report("parasitics", status == 0 and not mismatches,
            f"{len(mismatches)} nets or pins of the SPEF not found in the netlist" +
            (f", such as: {mismatches[0].split(', ', 1)[-1]}" if mismatches else ""))
+    unlinked = unlinked_cells(log_lines)
+    report("liberty", status == 0 and not unlinked,
+           (f"no Liberty view of {', '.join(unlinked[:4])}" if unlinked else
+            f"every cell has a view in the {len(args.liberty)} files") +
+           f", {gate_arcs} clock gate arcs read without their condition")
 
     table_path = os.path.join(args.out, "loop.tsv")
     if not os.path.exists(table_path):

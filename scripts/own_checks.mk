@@ -11,15 +11,21 @@ FINAL_NETLIST = $(BUILD)/$(FINAL_STAGE).v
 FINAL_LAYOUT  = $(BUILD)/$(FINAL_STAGE).def
 FINAL_SPEF    = $(BUILD)/$(FINAL_STAGE).spef
 SIGNOFF_SPEF  = $(SIGNOFF_OUT)/parasitics/SS.spef
+# The kit has cell models of RVT alone, which the LVT and SLVT cells map onto.
 CELL_MODELS   = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v))
 SIM_MODELS    = $(foreach model,$(CELL_MODELS) $(foreach macro,$(MACROS),sim/$(macro).v),--model $(model))
 TIMING_LIBS   = $(foreach lib,$(LIBERTY) $(MACRO_LIBERTY),--liberty $(lib))
+FF_TIMING_LIBS = $(subst _SS_,_FF_,$(TIMING_LIBS))
 
 include tools/own_checks.mk
 
-OWN_CHECKS := check-scan-shift check-reset-x check-accumulate-loop check-vt-share
+# A level that holds the macro pins to the hold bar sets MACRO_HOLD_CHECK=1.
+MACRO_HOLD_CHECK ?=
+OWN_CHECKS := check-scan-shift check-reset-x check-accumulate-loop check-vt-share \
+              $(if $(MACRO_HOLD_CHECK),check-macro-hold)
 
-.PHONY: worst-paths own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: worst-paths own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
+        check-macro-hold check-macro-hold-bad
 
 $(OWN):
 	mkdir -p $@
@@ -131,6 +137,28 @@ check-vt-share-bad: | $(OWN)
 	@$(call expect_failure,$(VT_CHECK) --netlist $(OWN)/vt_share_bad/hbu.v --report $(OWN)/vt_share_bad.txt,$(OWN)/vt_share_bad.txt,tests/cases/vt_share_bad/expected.txt)
 
 # ------------------------------------------------------------------------------
+# Hold margin at the macro pins
+# ------------------------------------------------------------------------------
+# Sign-off's FF parasitics are taken while they belong to the final layout, and
+# the flow's where sign-off has not run.
+SIGNOFF_FF_SPEF = $(SIGNOFF_OUT)/parasitics/FF.spef
+HOLD_CHECK = taskset -c $(OWN_CPUS) python3 scripts/check_macro_hold.py --level $(notdir $(SIGNOFF_OUT)) \
+    $(FF_TIMING_LIBS) --top $(TOP)
+
+check-macro-hold: | $(OWN)
+	$(HOLD_CHECK) --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) \
+	    $(if $(wildcard $(SIGNOFF_FF_SPEF)),--spef $(SIGNOFF_FF_SPEF) --layout $(FINAL_LAYOUT) \
+	    --extraction-record $(SIGNOFF_OUT)/report.json,--spef $(FINAL_SPEF)) \
+	    --out $(OWN)/macro_hold --report $(OWN)/macro_hold.txt
+
+check-macro-hold-bad: | $(OWN)
+	python3 tests/cases/macro_hold_bad/bypass_delay.py --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) \
+	    --out $(OWN)/macro_hold_bad/inputs
+	@$(call expect_failure,$(HOLD_CHECK) --netlist $(OWN)/macro_hold_bad/inputs/netlist.v --spef $(FINAL_SPEF) \
+	    --sdc $(OWN)/macro_hold_bad/inputs/$(notdir $(SDC_FUNC)) --out $(OWN)/macro_hold_bad/run \
+	    --report $(OWN)/macro_hold_bad.txt,$(OWN)/macro_hold_bad.txt,tests/cases/macro_hold_bad/expected.txt)
+
+# ------------------------------------------------------------------------------
 # Worst endpoints for the run record
 # ------------------------------------------------------------------------------
 WORST_PATHS = taskset -c $(OWN_CPUS) python3 scripts/worst_paths.py --netlist $(FINAL_NETLIST) \
@@ -138,5 +166,4 @@ WORST_PATHS = taskset -c $(OWN_CPUS) python3 scripts/worst_paths.py --netlist $(
 
 worst-paths: | $(OWN)
 	$(WORST_PATHS) --corner SS --spef $(SIGNOFF_OUT)/parasitics/SS.spef $(TIMING_LIBS) --out $(OWN)/worst_setup_ss
-	$(WORST_PATHS) --corner FF --spef $(SIGNOFF_OUT)/parasitics/FF.spef \
-	    $(subst _SS_,_FF_,$(TIMING_LIBS)) --out $(OWN)/worst_hold_ff
+	$(WORST_PATHS) --corner FF --spef $(SIGNOFF_FF_SPEF) $(FF_TIMING_LIBS) --out $(OWN)/worst_hold_ff

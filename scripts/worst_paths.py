@@ -9,6 +9,8 @@ import re
 import subprocess
 import sys
 
+from check_accumulate_loop import clock_gate_copies, unlinked_cells
+
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "worst_paths.tcl")
 LINK_PORTS = ("west_flit", "west_valid", "west_credit", "east_flit", "east_valid", "east_credit")
 
@@ -71,14 +73,19 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"worst_paths: {path} is missing")
     report = args.out + ".rpt"
+    libraries, _ = clock_gate_copies(args.liberty, args.out + "_liberty")
     environment = dict(os.environ, PATHS_OUT=report, PATHS_CORNER=args.corner,
-                       PATHS_LIBERTY=" ".join(args.liberty), PATHS_NETLIST=args.netlist,
+                       PATHS_LIBERTY=" ".join(libraries), PATHS_NETLIST=args.netlist,
                        PATHS_TOP=args.top, PATHS_SPEF=args.spef, PATHS_SDC=args.sdc)
     with open(args.out + ".log", "w") as log:
         status = subprocess.run([args.sta, "-no_splash", "-exit", SCRIPT], env=environment,
                                 stdout=log, stderr=subprocess.STDOUT).returncode
     if status or not os.path.isfile(report):
         sys.exit(f"worst_paths: the timing session failed, see {args.out}.log")
+    with open(args.out + ".log") as log:
+        unlinked = unlinked_cells(log.read().splitlines())
+    if unlinked:
+        sys.exit(f"worst_paths: no Liberty view of {', '.join(unlinked[:4])}, see {args.out}.log")
 
     paths = parse(report)
     order = ["SRAM to register", "register to SRAM", "force pipeline", "accumulate loop", "link ports", "control"]

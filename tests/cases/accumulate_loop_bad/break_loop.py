@@ -48,13 +48,22 @@ with open(os.path.join(args.out, "netlist.v"), "w") as target:
 # ------------------------------------------------------------------------------
 # Clock of 400 ps
 # ------------------------------------------------------------------------------
+# A speed grade's SDC sources the others from its own folder, so the folder
+# is copied, and the one 'set period' line of the files read is replaced.
 folder = os.path.dirname(os.path.abspath(args.sdc))
-for path in glob.glob(os.path.join(folder, "*.tcl")):
+for path in glob.glob(os.path.join(folder, "*.sdc")) + glob.glob(os.path.join(folder, "*.tcl")):
     shutil.copy(path, args.out)
-with open(args.sdc) as source:
-    constraints, count = re.subn(r"^set period \d+$", f"set period {PERIOD}", source.read(), flags=re.M)
-if count != 1:
-    sys.exit("break_loop: the clock period is not set once by 'set period'")
-with open(os.path.join(args.out, os.path.basename(args.sdc)), "w") as target:
-    target.write(constraints)
+read = [os.path.basename(args.sdc)]
+found = 0
+for name in read:
+    path = os.path.join(args.out, name)
+    with open(path) as source:
+        constraints, count = re.subn(r"^set period .*$", f"set period {PERIOD}", source.read(), flags=re.M)
+    read += re.findall(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]", constraints, re.M)
+    if count:
+        with open(path, "w") as target:
+            target.write(constraints)
+    found += count
+if found != 1:
+    sys.exit(f"break_loop: the clock period is set by {found} 'set period' lines, not one")
 print(f"break_loop: register loop_break behind {REGISTER}, clock period {PERIOD} ps")

@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_macro_hold.py : hold margin at the SRAM macro pins at FF
+# ==============================================================================
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+from check_accumulate_loop import SPEF_MISMATCH, clock_gate_copies, sha256, unlinked_cells
+
+HOLD_BAR_PS = 10.0
+SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_macro_hold.tcl")
+
+
+def read_table(path):
+    rows = []
+    unread = []
+    with open(path) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if (fields[0] == "macro" and len(fields) == 3) or (fields[0] == "pin" and len(fields) == 7) \
+                    or fields == ["end"]:
+                rows.append(fields)
+            else:
+                unread.append(line.strip())
+    return rows, unread
+
+
+def path_terms(path, instance):
+    """Hold uncertainty and library hold time of the path that ends at a macro, from the path report."""
+    with open(path) as report:
+        blocks = report.read().split("Startpoint: ")[1:]
+    for block in blocks:
+        if re.search(r"^Endpoint: " + re.escape(instance) + r" ", block, re.M):
+            uncertainty = re.search(r"^\s*(-?[\d.]+)\s+\S+\s+clock uncertainty", block, re.M)
+            hold = re.search(r"^\s*(-?[\d.]+)\s+\S+\s+library hold time", block, re.M)
+            if uncertainty and hold:
+                return float(uncertainty.group(1)), float(hold.group(1))
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--liberty", action="append", required=True, help="FF Liberty, SRAM views included")
+    parser.add_argument("--level", required=True, help="sign-off level whose bar is applied")
+    parser.add_argument("--top", default="hbu")
+    parser.add_argument("--layout", help="DEF from which the SPEF must have been extracted")
+    parser.add_argument("--extraction-record", help="report.json of the run that extracted the SPEF")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    lines = []
+    failures = []
+    bar = f"+{HOLD_BAR_PS:.1f} ps"
+
+    def report(name, passed, detail):
+        lines.append(f"{'PASS' if passed else 'FAIL'}  {name:26} {detail}")
+        if not passed:
+            failures.append(name)
+
+    def note(name, detail):
+        lines.append(f"INFO  {name:26} {detail}")
+
+    worst = []
+
+    def finish():
+        verdict = "FAIL" if failures else "PASS"
+        figure = f"worst {worst[0]:+.1f} ps at {worst[1]}, " if worst else ""
+        lines.append(f"{verdict}  {'macro hold':26} level {args.level}, bar {bar} at FF: {figure}"
+                     f"{args.netlist} with {args.spef}" + (f", {len(failures)} failed" if failures else ""))
+        text = "\n".join(lines) + "\n"
+        print(text, end="")
+        with open(args.report, "w") as report_file:
+            report_file.write(text)
+        sys.exit(1 if failures else 0)
+
+    note("bar", f"level {args.level}: every data input pin of every SRAM macro keeps at least {bar} "
+                f"of hold slack at FF")
+
+    # --------------------------------------------------------------------------
+    # Inputs
+    # --------------------------------------------------------------------------
+    missing = [path for path in [args.netlist, args.spef, args.sdc] + args.liberty if not os.path.isfile(path)]
+    if missing:
+        report("inputs", False, f"missing {', '.join(missing[:3])}")
+        finish()
+
+    if args.extraction_record:
+        try:
+            with open(args.extraction_record) as record:
+                extracted = json.load(record)["inputs"]
+            same = sha256(args.layout) in extracted.values()
+            report("extraction", same,
+                   f"{args.spef} was extracted from {args.layout} as it is now" if same else
+                   f"{args.spef} was not extracted from {args.layout} as it is now")
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            report("extraction", False, f"no record of the extraction in {args.extraction_record} ({error})")
+    else:
+        note("extraction", f"no sign-off extraction at FF, so the parasitics are the flow's ({args.spef}), "
+                           f"from its one RC corner")
+
+    # --------------------------------------------------------------------------
+    # Static timing
+    # --------------------------------------------------------------------------
+    shutil.rmtree(args.out, ignore_errors=True)
+    os.makedirs(args.out)
+    libraries, gate_arcs = clock_gate_copies(args.liberty, os.path.join(args.out, "liberty"))
+    environment = dict(os.environ,
+                       HOLD_LIBERTY=" ".join(os.path.abspath(path) for path in libraries),
+                       HOLD_NETLIST=os.path.abspath(args.netlist),
+                       HOLD_SPEF=os.path.abspath(args.spef),
+                       HOLD_SDC=os.path.abspath(args.sdc),
+                       HOLD_TOP=args.top,
+                       HOLD_OUT=os.path.abspath(args.out))
+    log_path = os.path.join(args.out, "sta.log")
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run([args.sta, "-no_splash", "-exit", SCRIPT], env=environment,
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        status = f"time-out after {args.timeout} s"
+    except OSError as error:
+        status = str(error)
+    with open(log_path) as log:
+        log_lines = log.read().splitlines()
+    errors = [line for line in log_lines if line.startswith("Error")]
+    mismatches = [line for line in log_lines if SPEF_MISMATCH.match(line)]
+    unlinked = unlinked_cells(log_lines)
+    report("timer", status == 0 and not errors,
+           f"exit {status}" + (f", {errors[0]}" if errors else "") + f", log in {log_path}")
+    report("parasitics", status == 0 and not mismatches,
+           f"{len(mismatches)} nets or pins of the SPEF not found in the netlist" +
+           (f", such as: {mismatches[0].split(', ', 1)[-1]}" if mismatches else ""))
+    report("liberty", status == 0 and not unlinked,
+           (f"no Liberty view of {', '.join(unlinked[:4])}" if unlinked else
+            f"every cell has a view in the {len(args.liberty)} files") +
+           f", {gate_arcs} clock gate arcs read without their condition")
+
+    table_path = os.path.join(args.out, "pins.tsv")
+    if not os.path.exists(table_path):
+        report("report", False, "the timer wrote no table of pins")
+        finish()
+    rows, unread = read_table(table_path)
+    if unread or not rows or rows[-1] != ["end"]:
+        report("report", False, "table of pins incomplete" + (f", line not understood: {unread[0]}" if unread else ""))
+        finish()
+
+    # --------------------------------------------------------------------------
+    # Judgement
+    # --------------------------------------------------------------------------
+    macros = {row[1]: row[2] for row in rows if row[0] == "macro"}
+    pins = [row for row in rows if row[0] == "pin"]
+    report("macros", bool(macros) and bool(pins),
+           f"{len(macros)} SRAM macros ({', '.join(sorted(set(macros.values())))}), "
+           f"{len(pins)} data input pins, clock pins left out")
+
+    groups = {}
+    tied = []
+    unconstrained = []
+    timed = []
+    for _, instance, pin, slack, start, driver, logic in pins:
+        name = f"{instance}/{pin}"
+        if slack == "none":
+            (tied if logic in ("0", "1") else unconstrained).append((name, driver))
+            continue
+        try:
+            value = float(slack)
+        except ValueError:
+            report("report", False, f"slack of {name} not understood: {slack}")
+            finish()
+        timed.append((value, name, start))
+        groups.setdefault((instance, re.sub(r"\[\d+\]$", "", pin)), []).append((value, pin, start))
+
+    for (instance, group), entries in sorted(groups.items()):
+        slack, pin, start = min(entries)
+        under = sum(1 for value, _, _ in entries if value < HOLD_BAR_PS)
+        report(f"{instance} {group}", under == 0,
+               f"worst {slack:+.1f} ps at {pin} from {start}, {under} of {len(entries)} pins under {bar}")
+
+    if tied:
+        drivers = sorted({driver for _, driver in tied})
+        note("tied", f"{len(tied)} pins held constant ({', '.join(drivers)}) need no hold path, "
+                     f"such as {tied[0][0]}")
+    report("unconstrained", not unconstrained,
+           f"{len(unconstrained)} of {len(pins)} data input pins have no hold path timed" +
+           (f": {', '.join(f'{name} (driven by {driver})' for name, driver in unconstrained[:4])}"
+            if unconstrained else ""))
+
+    if timed:
+        slack, name, start = min(timed)
+        worst.extend([slack, name])
+        under = [entry for entry in timed if entry[0] < HOLD_BAR_PS]
+        report("under bar", not under, f"{len(under)} of {len(timed)} timed pins under {bar}")
+        terms = path_terms(os.path.join(args.out, "paths.rpt"), name.rsplit("/", 1)[0])
+        note("worst path", f"{name} from {start}" +
+             (f", hold uncertainty {terms[0]:.1f} ps, library hold time {terms[1]:.1f} ps" if terms else "") +
+             f", the worst path of each macro in {os.path.join(args.out, 'paths.rpt')}")
+    else:
+        report("under bar", False, "no pin timed")
+    finish()
+
+
+if __name__ == "__main__":
+    main()
