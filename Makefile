@@ -284,23 +284,26 @@ signoff-bench:
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/hbu-function
 
 # Every stage of 1.0 is built again from the sources, then every check runs,
-# and then the same for ECO 1 on the new 1.0 layout.
+# and then the same for ECO 1 on the new 1.0 layout and for speed grade 1200.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds final-picture module-picture check-floorplan check-power-sources
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks own-checks-bad
 	$(MAKE) eco-signoff
+	$(MAKE) g1200-signoff
 
-# The release run signs off 1.0 and ECO 1 with the release bars, on layouts
-# built from the sources into an empty folder, then builds the hand-off views
-# of the ECO's layout and checks them. Its log is build/release.log.
+# The release run signs off 1.0, ECO 1 and speed grade 1200 with the release
+# bars, on layouts built from the sources into an empty folder, then builds
+# the hand-off views of the ECO's layout and of the grade and checks them.
+# Its log is build/release.log.
 release:
 	mkdir -p build
 	{ git describe --always --dirty; \
 	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release && \
 	  $(MAKE) --no-print-directory eco-handoff && \
-	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
+	  $(MAKE) --no-print-directory g1200-handoff && \
+	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(G1200_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef $(lef))
@@ -319,7 +322,7 @@ check-floorplan-bad: | $(BUILD)
 	@echo "faulty floorplan caught on $$(wc -l < $(BAD_FLOORPLAN)/expected.txt) checks"
 
 CI_STEPS := signoff-bench eco-signoff-bench place equivalence early check-floorplan check-floorplan-bad \
-            check-power-sources
+            check-power-sources g1200-signoff-function g1200-early
 
 # Every step runs, also after a failure, so one run shows all that fails.
 ci:
@@ -333,7 +336,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(G1200_BUILD)
 
 include scripts/handoff.mk
 include scripts/view_checks.mk

@@ -18,7 +18,7 @@ G1200_SIGNOFF_OUT := build/signoff/hbu_1200
 G1200_MAKE = $(MAKE) --no-print-directory BUILD=$(G1200_BUILD) RTL="$(ECO_RTL)" SDC_FUNC=$(G1200_SDC) \
              VTS="$(G1200_VTS)" SYNTH_VTS="$(G1200_SYNTH_VTS)" DONT_USE="$(G1200_DONT_USE)" \
              MACRO_HOLD=$(G1200_MACRO_HOLD) \
-             SIGNOFF=$(G1200_SIGNOFF) OWN=$(G1200_OWN) SIGNOFF_OUT=$(G1200_SIGNOFF_OUT)
+             SIGNOFF=$(G1200_SIGNOFF) OWN=$(G1200_OWN) SIGNOFF_OUT=$(G1200_SIGNOFF_OUT) MACRO_HOLD_CHECK=1
 
 .PHONY: g1200-design
 
@@ -48,6 +48,20 @@ g1200-handoff: $(G1200_BUILD)/design.json
 	    $(G1200_REFERENCE)/hbu.lef
 	+$(G1200_MAKE) $(G1200_KEEP) VIEWS=$(G1200_VIEWS) VIEW_CHECKS=$(G1200_VIEWS)/checks \
 	    REFERENCE_LEF=$(G1200_REFERENCE)/hbu.lef handoff check-views check-views-bad
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The grade is signed off after 1.0 and ECO 1, in the same build folder, since
+# its frozen check compares pins and outline with the routed 1.0 layout.
+.PHONY: g1200-signoff g1200-signoff-function
+g1200-signoff: $(G1200_BUILD)/design.json
+	+$(G1200_MAKE) gds final-picture module-picture check-floorplan
+	taskset -c $(TOOL_CPUS) signoff run $(G1200_SIGNOFF) $(SIGNOFF_FLAGS)
+	+$(G1200_MAKE) own-checks own-checks-bad
+
+g1200-signoff-function: $(G1200_BUILD)/design.json
+	taskset -c $(TOOL_CPUS) signoff run $(G1200_SIGNOFF) --only lock,design --out $(G1200_SIGNOFF_OUT)-function
 
 # g1200-STEP runs any other STEP of the flow or the checks on the grade's folder.
 g1200-%: $(G1200_BUILD)/design.json
