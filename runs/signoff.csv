@@ -17,6 +17,24 @@ hbu,sustained_ratio,1
 hbu,synth_cells,43770
 hbu,timed_endpoints,40352
 hbu,wire_length_um,295963
+hbu_1200,bench_interval,2
+hbu_1200,bench_list_cycles,1075
+hbu_1200,bench_pass_cycles,3
+hbu_1200,bench_short_list_cycles,563
+hbu_1200,cell_area_um2,9208.89
+hbu_1200,core_area_um2,29077.2
+hbu_1200,die_area_um2,29872.3
+hbu_1200,excepted_endpoints,0
+hbu_1200,exceptions,2
+hbu_1200,hold_slack_ns,0.00951
+hbu_1200,list_intervals,537.5
+hbu_1200,period_ns,0.833
+hbu_1200,power_mw,64.6906
+hbu_1200,setup_slack_ns,0.027122
+hbu_1200,sustained_ratio,1
+hbu_1200,synth_cells,52421
+hbu_1200,timed_endpoints,40356
+hbu_1200,wire_length_um,311445
 hbu_eco1,bench_interval,2
 hbu_eco1,bench_list_cycles,1075
 hbu_eco1,bench_pass_cycles,3
