@@ -29,8 +29,12 @@ $(G1200_BUILD):
 
 g1200-design: $(G1200_BUILD)/design.json
 
-$(G1200_BUILD)/design.json: $(ECO_SOURCE)/design.json scripts/grade_design.py | $(G1200_BUILD)
-	python3 scripts/grade_design.py --source $< --period-ns $(G1200_PERIOD) --sdc $(G1200_SDC) --output $@
+$(G1200_BUILD)/design.json: $(G1200_BUILD)/inputs/design.json.sha256 | $(G1200_BUILD)
+	python3 scripts/grade_design.py --source $(ECO_SOURCE)/design.json --period-ns $(G1200_PERIOD) \
+	    --sdc $(G1200_SDC) --output $@
+
+$(G1200_BUILD)/inputs/design.json.sha256: $(ECO_SOURCE)/design.json FORCE
+	+$(call stamp,$(ECO_SOURCE)/design.json scripts/grade_design.py,G1200_PERIOD G1200_SDC)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
