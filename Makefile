@@ -322,7 +322,7 @@ check-floorplan-bad: | $(BUILD)
 	@echo "faulty floorplan caught on $$(wc -l < $(BAD_FLOORPLAN)/expected.txt) checks"
 
 CI_STEPS := signoff-bench eco-signoff-bench place equivalence early check-floorplan check-floorplan-bad \
-            check-power-sources g1200-signoff-function g1200-early
+            check-power-sources g1200-signoff-function g1200-early g1200-check-power-sources
 
 # Every step runs, also after a failure, so one run shows all that fails.
 ci:

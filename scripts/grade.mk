@@ -60,7 +60,7 @@ g1200-handoff: $(G1200_BUILD)/design.json
 # its frozen check compares pins and outline with the routed 1.0 layout.
 .PHONY: g1200-signoff g1200-signoff-function
 g1200-signoff: $(G1200_BUILD)/design.json
-	+$(G1200_MAKE) gds final-picture module-picture check-floorplan
+	+$(G1200_MAKE) gds final-picture module-picture check-floorplan check-power-sources
 	taskset -c $(TOOL_CPUS) signoff run $(G1200_SIGNOFF) $(SIGNOFF_FLAGS)
 	+$(G1200_MAKE) own-checks own-checks-bad
 

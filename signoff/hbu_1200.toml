@@ -2,6 +2,9 @@
 # hbu_1200.toml : sign-off configuration of speed grade 1200
 # =============================================================================
 
+# The grade has the outline and supply grid of hbu, so its feed points are
+# those of hbu; make g1200-check-power-sources derives them again from the
+# grade's own floorplan and compares.
 include = ["signoff/hbu_1200.limits.toml", "signoff/hbu.power.toml"]
 design  = "build/g1200/design.json"
 patience = 3
