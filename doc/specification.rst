@@ -1240,6 +1240,11 @@ misses by about 90 ps before any change. The plan below was drawn from the
 paths of the released flow run at 833 ps (``runs/12-grade-1200.rst``,
 attempt 1).
 
+After synthesis at 833 ps with the released cells, the estimate of synthesis
+met the period by 4 ps, but the placed design missed by 69 ps, with 33
+register endpoints under 0 and 391 within 50 ps of it (``runs/12-grade-1200.rst``,
+Section 2). The plan is as follows.
+
 * **Adders.** The deepest rows of the carry-save trees are ripples of four to
   six ``FAx1`` cells, each 30 to 70 ps at SS with output slews of 60 to 95 ps.
   ``FAx1`` is barred in synthesis and in repair, so the trees are built of

@@ -122,7 +122,10 @@ not what limits the grade.
 ===========
 
 The whole sign-off of attempt 6 passed every check that it ran but the run
-record, which has no row for ``hbu_1200`` until a run with ``--record``::
+record, which has no row for ``hbu_1200`` until a run with ``--record``. A
+second run on commit ``631b4d7``, with the layout rebuilt by ``make`` to the
+same final DEF, wrote the row and printed ``SIGNOFF PASS hbu_1200: 29
+passed``. The first run ended::
 
     ERROR record       0 of 1 items passed, 0 s
         error run: runs/signoff.csv has no row for hbu_1200: run once with --record, and commit it
