@@ -310,7 +310,8 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef
 BAD_FLOORPLAN   = tests/cases/floorplan_bad
 
 check-floorplan: $(BUILD)/3_place.odb
-	$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_floorplan.def --flow flow
+	$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_floorplan.def --flow flow \
+	    $(if $(UTILIZATION_MAX),--utilization-max $(UTILIZATION_MAX)) $(if $(LIMITS),--limits $(LIMITS))
 
 # The faulty case must fail, and on every check that its expected.txt names.
 check-floorplan-bad: | $(BUILD)
@@ -322,7 +323,8 @@ check-floorplan-bad: | $(BUILD)
 	@echo "faulty floorplan caught on $$(wc -l < $(BAD_FLOORPLAN)/expected.txt) checks"
 
 CI_STEPS := signoff-bench eco-signoff-bench place equivalence early check-floorplan check-floorplan-bad \
-            check-power-sources g1200-signoff-function g1200-early g1200-check-power-sources
+            check-power-sources g1200-signoff-function g1200-early g1200-equivalence g1200-check-floorplan \
+            g1200-check-power-sources
 
 # Every step runs, also after a failure, so one run shows all that fails.
 ci:

@@ -59,17 +59,20 @@ repair_routed_timing \
     -extract_args  [list -ext_model_file $extraction_rules] \
     -route_args    [list -bottom_routing_layer M2 -top_routing_layer M7]
 
-# With three threshold voltages every round of the repair above is undone,
+# With SLVT cells in the rows every round of the repair above is undone,
 # because its trial fill finds no fillers (tools/README.rst). Hold is then
-# repaired once more, and the SRAM inputs padded, with plain incremental
-# routing.
-if {[info exists ::env(FLOW_MACRO_HOLD)] && $::env(FLOW_MACRO_HOLD) ne ""} {
+# repaired once more with plain incremental routing.
+if {"SLVT" in $vts} {
     extract_parasitics -ext_model_file $extraction_rules
     global_route -start_incremental
     repair_timing -hold -hold_margin 8
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+}
+
+# A level may keep more hold slack at the SRAM inputs.
+if {[info exists ::env(FLOW_MACRO_HOLD)] && $::env(FLOW_MACRO_HOLD) ne ""} {
     source flow/macro_hold.tcl
 }
 

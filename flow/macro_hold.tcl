@@ -5,8 +5,13 @@
 # A level may keep more hold slack at the SRAM inputs than the repair leaves
 # elsewhere (FLOW_MACRO_HOLD, in ps). Each input that is short gets delay
 # cells in front of it alone, so the other loads of its net keep their timing,
-# and the cells are kept out of later repairs. Inputs without the setup slack
-# for a pad are listed and left.
+# and the cells are kept out of later repairs. The stage stops if an input is
+# still short after three rounds, or has too little setup slack for a pad.
+#
+# The pad is the kit's hold buffer, which the repair rules bar as a
+# fractional size but which gives the most delay for its area. One adds about
+# 10 ps at FF, and an input needs 100 ps of setup slack at SS for the pads it
+# may take.
 set hold_target  $::env(FLOW_MACRO_HOLD)
 set pad_cell     HB1xp67_ASAP7_75t_R
 set pad_delay    10
@@ -34,20 +39,22 @@ proc short_macro_inputs {target} {
 # ------------------------------------------------------------------------------
 # Hold repair and padding rounds
 # ------------------------------------------------------------------------------
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     extract_parasitics -ext_model_file $extraction_rules
     set short [short_macro_inputs $hold_target]
     puts "macro hold: round $round, [llength $short] inputs under $hold_target ps"
     if {![llength $short]} {
         break
     }
+    if {$round == 4} {
+        error "macro hold: [llength $short] inputs still under $hold_target ps after three rounds"
+    }
 
     global_route -start_incremental
     foreach entry $short {
         lassign $entry pin hold setup
         if {$setup < $setup_needed} {
-            puts "macro hold: [get_full_name $pin] left at $hold ps, setup slack $setup ps"
-            continue
+            error "macro hold: [get_full_name $pin] has $hold ps of hold and only $setup ps of setup slack"
         }
         set count [expr {int(ceil(($hold_target - $hold) / double($pad_delay)))}]
         for {set index 0} {$index < $count} {incr index} {

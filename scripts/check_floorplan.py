@@ -158,7 +158,7 @@ def overlap(low_a, high_a, low_b, high_b):
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-def check_outline(report, design, floorplan, masters):
+def check_outline(report, design, floorplan, masters, utilization_max):
     left, bottom, right, top = design["die"]
     width, height = right - left, top - bottom
     pitches = width / ABUT_PITCH
@@ -181,8 +181,12 @@ def check_outline(report, design, floorplan, masters):
         area += size[0] * size[1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
-    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% of the core when placed, target {UTILIZATION:.0f}%")
+    if utilization_max is None:
+        report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{utilization:.2f}% of the core when placed, target {UTILIZATION:.0f}%")
+    else:
+        report.check("utilization", utilization <= utilization_max,
+                     f"{utilization:.2f}% of the core when placed, at most {utilization_max:.0f}%")
     return core
 
 
@@ -356,6 +360,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limits", default="signoff/hbu.limits.toml")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--utilization-max", type=float,
+                        help="bound in percent for a level whose outline another level fixed, "
+                             "in place of the target of 53%%")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -365,7 +372,7 @@ def main():
     floorplan = read_def(args.floorplan_def)
 
     report = Report()
-    core = check_outline(report, placed, floorplan, masters)
+    core = check_outline(report, placed, floorplan, masters, args.utilization_max)
     check_macros(report, placed, masters, core)
     check_pins(report, placed, limits)
     check_routing_settings(report, args.flow, limits)

@@ -2,23 +2,35 @@
 # grade.mk : speed grade 1200 of hbu
 # ==============================================================================
 
-G1200_BUILD   := build/g1200
-G1200_PERIOD  := 0.833
-G1200_SDC     := constraints/hbu_1200_func.sdc
-G1200_VTS     := LVT RVT SLVT
-G1200_SYNTH_VTS := LVT RVT
-G1200_DONT_USE  := FAx1_*
-G1200_MACRO_HOLD := 20
-G1200_SIGNOFF := signoff/hbu_1200.toml
-G1200_OWN     := build/own-g1200
+G1200_BUILD       := build/g1200
+G1200_SDC         := constraints/hbu_1200_func.sdc
+G1200_VTS         := LVT RVT SLVT
+G1200_SYNTH_VTS   := LVT RVT
+G1200_DONT_USE    := FAx1_*
+G1200_SIGNOFF     := signoff/hbu_1200.toml
+G1200_LIMITS      := signoff/hbu_1200.limits.toml
+G1200_OWN         := build/own-g1200
 G1200_SIGNOFF_OUT := build/signoff/hbu_1200
+
+# The period of the design description is read from the grade's constraints.
+G1200_PERIOD := $(shell tclsh flow/views_period.tcl $(G1200_SDC) | awk '{ printf "%g", $$1 / 1000 }')
+
+# Hold slack kept at the SRAM inputs by the flow, in ps: twice the bar of
+# +10 ps, because sign-off's parasitics read 2 to 3 ps less there than the
+# flow's, and a top that times the block flat loses 4 to 6 ps more.
+G1200_MACRO_HOLD := 20
+
+# The outline is that of 1.0, so the placed utilization is a result, bounded
+# to leave the clock tree and repair room.
+G1200_UTILIZATION_MAX := 65
 
 # The grade is built from the patched copy of ECO 1 by the stage rules of 1.0,
 # run again on its own folder with its constraints and threshold voltages.
 G1200_MAKE = $(MAKE) --no-print-directory BUILD=$(G1200_BUILD) RTL="$(ECO_RTL)" SDC_FUNC=$(G1200_SDC) \
              VTS="$(G1200_VTS)" SYNTH_VTS="$(G1200_SYNTH_VTS)" DONT_USE="$(G1200_DONT_USE)" \
              MACRO_HOLD=$(G1200_MACRO_HOLD) \
-             SIGNOFF=$(G1200_SIGNOFF) OWN=$(G1200_OWN) SIGNOFF_OUT=$(G1200_SIGNOFF_OUT) MACRO_HOLD_CHECK=1
+             SIGNOFF=$(G1200_SIGNOFF) OWN=$(G1200_OWN) SIGNOFF_OUT=$(G1200_SIGNOFF_OUT) MACRO_HOLD_CHECK=1 \
+             LIMITS=$(G1200_LIMITS) UTILIZATION_MAX=$(G1200_UTILIZATION_MAX)
 
 .PHONY: g1200-design
 
