@@ -255,10 +255,10 @@ through it. The findings are listed in the table below.
 4  Speed grade 1200
 ===================
 
-The grade was reviewed against the plan of the grade and its locked limits,
-with the released design's records and the kit's Liberty files, and again
-after the first runs of the released flow at 833 ps. The findings are listed
-in the table below.
+The review of the grade found the two faults of rows G-1 and G-2. Rows G-3
+to G-6 were found by the project in the plan of the grade and in the first
+runs of the released flow at 833 ps (``runs/12-grade-1200.rst``). The
+findings are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -283,16 +283,20 @@ in the table below.
      - The accumulate loop has +89.2 ps at 941 ps with 240 ps of read data,
        which leaves a miss of about 19 ps at 833 ps with the released cells.
      - serious
-     - Synthesis at 833 ps builds the loop's adder for the grade's period,
-       and layout repair may give its cones SLVT (Section 18.2).
-     - the accumulate loop check on the grade's final netlist
+     - The loop is synthesized and repaired at 833 ps, with SLVT open to the
+       repair, and its flops are those of release 1.0. The faster ``sum``
+       flops that the review proposed were not needed (Section 18.2 of the
+       specification). The loop was not timed with the released netlist at
+       833 ps.
+     - the accumulate loop check on the grade's final netlist (+70.6 ps)
    * - G-3
      - In release 1.0 the position-copy write data has +6.3 ps of hold at
        FF, so a top that loses 4 to 6 ps in flat timing keeps at most
        2.3 ps.
      - serious
      - Each SRAM input under +20 ps after routing gets delay cells in front
-       of it alone (Section 18.2), with no global hold margin.
+       of it alone (Section 18.2 of the specification), with no global hold
+       margin.
      - the hold margin check at the SRAM pins on the grade's final netlist
    * - G-4
      - SLVT on every cone that fails at 833 ps could pass the cap of 25% of

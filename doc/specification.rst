@@ -1246,24 +1246,29 @@ register endpoints under 0 and 391 within 50 ps of it (``runs/12-grade-1200.rst`
 Section 2). The plan is as follows.
 
 * **Adders.** The deepest rows of the carry-save trees are ripples of four to
-  six ``FAx1`` cells, each 30 to 70 ps at SS with output slews of 60 to 95 ps.
+  six ``FAx1`` cells, each arc 30 to 70 ps at SS with output slews of 44 to
+  95 ps.
   ``FAx1`` is barred in synthesis and in repair, so the trees are built of
   XOR2, XNOR2, MAJ and AOI/OAI gates. This costs about 7,000 cells and 5% of
   cell area and moves the placed slack wall from -69 ps to -4 ps.
 * **Threshold voltages.** Synthesis maps to LVT and RVT alone, as for
   ``hbu``. The layout repair may swap any cell of a failing cone to SLVT, which
   it does on about 8% of the cells, a third of the cap of 25%. Synthesis with
-  SLVT offered put 13% of its cells on SLVT and still missed its own estimate,
-  so SLVT is left to the repair, which sees the placed wires.
+  SLVT offered put 13% of its cells on SLVT and still missed its own estimate
+  by 4 ps, so SLVT is left to the repair, which sees the placed wires.
 * **Flops.** No flop is upsized or swapped to another Vt. Scan flops are kept
   out of repair as for ``hbu``, and the slack wall after the adder change
   does not ask for faster flops. The accumulate loop keeps the flops of
-  release 1.0.
+  release 1.0: synthesized and repaired at 833 ps, it meets the period with
+  +70.6 ps, so the faster ``sum`` flops that the review proposed are not
+  needed.
 * **Hold.** The SRAM inputs keep +10 ps at FF by delay on those endpoints
   alone. After routing, each SRAM input under +20 ps in the flow's own
   timing gets delay cells (``HB1xp67``) in front of it alone, with
-  ``set_dont_touch``, and the route is completed again. All other endpoints
-  keep the hold margins of ``hbu``.
+  ``set_dont_touch``, and the route is completed again. The target is twice
+  the bar, because sign-off's parasitics read 2 to 3 ps less at these pins
+  than the flow's, and a top that times the block flat loses 4 to 6 ps more.
+  All other endpoints keep the hold margins of ``hbu``.
 
 18.3  Layout
 ------------
@@ -1271,8 +1276,10 @@ Section 2). The plan is as follows.
 The grade uses the stage scripts of ``hbu`` with the grade's variables: the
 functional constraints ``constraints/hbu_1200_func.sdc``, which set the period
 and link budgets and read ``hbu_func.sdc``, the SLVT libraries for layout, the
-barred full adder and the hold target at the SRAM inputs. The floorplan, macro
-row, spare cells, decaps and power grid are those of ``hbu``. Sign-off
+barred full adder and the hold target at the SRAM inputs. The outline, macro
+row and power grid are those of ``hbu``. The spare cells and decaps follow the
+rules of ``hbu``, which give the grade's larger netlist 79 spare groups on an
+18.384 um grid and 5,990 decaps. Sign-off
 (configuration ``hbu_1200``) compares the layout with the routed layout of
 release 1.0 and keeps the ports, pins, pin order and outline.
 

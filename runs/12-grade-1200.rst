@@ -20,8 +20,16 @@ FF for hold, with the flow's own parasitics.
 1  Attempts
 ===========
 
-Each attempt is given below with the stage figures of the flow and the worst
-class of setup endpoints at each stage.
+Three synthesis runs at 833 ps came first, with the tool's own estimate of
+the layout. With LVT and RVT, as for ``hbu``, synthesis gave 45,447 cells and
+met its estimate by 4 ps. With SLVT offered as well it gave 44,051 cells, 13.2%
+of them SLVT, and missed its estimate by 4 ps. With ``FAx1`` barred it gave
+52,430 cells (area 15,152 against 14,361 um2) and met its estimate by 5 ps.
+SLVT was therefore left to layout repair.
+
+Each layout attempt is given below with the stage figures of the flow. Each
+ran in a folder of its own, and attempts 4 and 5 took two and four folders,
+one for each of their variants.
 
 =======  ==============================================  =========  =========  =========  =====  =======  ==========
 Attempt  Change                                          Place      CTS        Route      SLVT   Cells    Hold at
@@ -31,9 +39,9 @@ Attempt  Change                                          Place      CTS        R
 2        ``FAx1`` barred in synthesis and repair         -4.4       -2.6       +20.8      8.3    60,782   +4.6
 3        SRAM clock pins given 18 ps of hold             -4.4       -32.8      +21.1      8.8    61,163   +10.9
          uncertainty in the flow
-4        delay cells at SRAM inputs under +20 ps, at     -4.4       -2.6       +20.8      8.3    60,793   +3.8
-         the tree (1 cell) and at global route
-         (11 cells)
+4a       delay cells at SRAM inputs under +20 ps after   -4.4       -2.6       +12.3      8.0    60,567   +4.4
+         the tree (1 cell)
+4b       the same at global route (11 cells)             -4.4       -2.6       +20.8      8.3    60,793   +3.8
 5        the routed repair's rounds kept: half-site      --         --         +20.8      8.3    60,793   +3.8
          fillers freed, own fill script, no trial
          fill, no antenna repair
@@ -42,31 +50,40 @@ Attempt  Change                                          Place      CTS        R
 =======  ==============================================  =========  =========  =========  =====  =======  ==========
 
 The last column is the worst hold slack at FF over the data inputs of the nine
-SRAM macros, timed from the final netlist and SPEF of the attempt.
+SRAM macros, timed in a session of its own on the final netlist of the attempt
+with the flow's own SPEF, as ``check-macro-hold`` does without sign-off's
+parasitics. The global route was not summarized apart from the route stage.
+The worst setup classes at each stage are given in the table below, by the
+unit of the force pipeline that holds the endpoint.
+
+=======  =============================  =============================  ==============================
+Attempt  Place                          CTS                            Route
+=======  =============================  =============================  ==============================
+1        cosine -69.2, power -45.6      cosine -83.5, square -62.5,    square -52.6, rsqrt -43.6,
+                                        projection -54.7               unit -42.2, power -28.1
+2        cosine -4.4, angular +8.0      cosine -2.6, unit +2.1,        cosine +20.8, accumulator
+                                        projection +8.0                read to drain +22.8
+3        as attempt 2                   cosine -32.8, rsqrt -30.5,     cosine +21.1, accumulator
+                                        square -23.2                   read to drain +23.9
+4a, 4b   as attempt 2                   as attempt 2                   cosine +12.3 (4a), +20.8 (4b)
+6        as attempt 2                   as attempt 2                   cosine +20.8, accumulator
+                                                                       read to drain +22.7
+=======  =============================  =============================  ==============================
 
 **Attempt 1.** The released flow at 833 ps missed by 52.6 ps after routing
 with 10.8% SLVT from repair. At every stage the worst endpoints were
-carry-save rows of the force pipeline: the cosine unit at placement (-69.2 ps)
-and at the tree (-83.5 ps), then the square (-52.6 ps), reciprocal square root
-(-43.6 ps), unit vector (-42.2 ps) and power (-28.1 ps) units after routing.
-The worst placed path has ten ``FAx1`` stages among its 17 gates, from
+carry-save rows of the force pipeline. The worst placed path, from
 ``u_force.u_unit.g_write[1].u_result.q[29]`` to
-``u_force.u_cosine.g_unit[0].u_carry_save.q[57]``. Each full adder took 30 to
-70 ps with output slews of 48 to 95 ps::
+``u_force.u_cosine.g_unit[0].u_carry_save.q[57]``, has 17 gates, among them
+six ``FAx1`` cells passed ten times, each arc 30 to 70 ps with output slews
+of 44 to 95 ps, and the capturing scan flop needs 42 ps of setup.
 
-     1    1.7   64.7   69.9  339.2 v _072315_/SN (FAx1_ASAP7_75t_L)
-     2    1.9   78.9   51.6  390.8 ^ _072316_/CON (FAx1_ASAP7_75t_L)
-     1    2.1   94.5   66.1  487.7 ^ _072317_/CON (FAx1_ASAP7_75t_R)
-     ...
-                             -69.2   slack (VIOLATED)
-
-**Attempt 2.** With ``FAx1`` barred, synthesis gave 52,430 cells in place of
-45,447 (area 15,152 against 14,361 um2 by its estimate), and the rows are
-built of XOR2, XNOR2, MAJ and AOI/OAI gates. Setup met after routing in the
-flow (+20.8 ps), with the cosine unit still the worst class at every stage.
-A sign-off subset on this layout (slack, clocks, electrical, frozen, sdc,
-placement) passed with setup +27.1 ps and hold +2.5 ps. The SRAM inputs kept
-only +4.6 ps of hold, on ``u_table``.
+**Attempt 2.** With ``FAx1`` barred the rows are built of XOR2, XNOR2, MAJ
+and AOI/OAI gates. Setup met after routing in the flow (+20.8 ps), with the
+cosine unit still the worst class at every stage. A sign-off subset on this
+layout (slack, clocks, electrical, frozen, sdc, placement) passed with setup
++27.1 ps and hold +2.5 ps. The SRAM inputs kept only +4.6 ps of hold, on
+``u_table``.
 
 **Attempt 3.** A larger hold uncertainty on the SRAM clock pins in the flow
 alone raised the SRAM inputs to +10.9 ps, but its hold repair at the tree cost
@@ -76,17 +93,14 @@ alone raised the SRAM inputs to +10.9 ps, but its hold repair at the tree cost
 routing found almost nothing to pad, because the inputs lost 12 to 16 ps
 between global and detailed routing, as the clock branches of the macros grew.
 The log of the route stage then showed that every round of the routed repair
-had been undone, in all attempts so far::
-
-    [ERROR DPL-0050] No fillers found for RVTN.
-    [WARNING RCX-0913] Round 1 failed: DPL-0050
-    [INFO RCX-0912] Round 1 undone: DPL-0050.
+had been undone, in all attempts so far, because its trial fill found no
+fillers for the implant layers (the messages are quoted in
+``tools/README.rst``).
 
 **Attempt 5.** Four changes to the routed repair (the half-site fillers freed
 from the fractional-size bar, a fill script of its own, no trial fill, no
-antenna repair) each left the round undone with the same message. The repair's
-trial fill finds no fillers for the implant layers once SLVT cells stand in
-the rows, and it was left as it is.
+antenna repair) each left the round undone in the same way, and the repair
+was left as it is.
 
 **Attempt 6.** After the routed repair, the route stage extracts the layout,
 repairs hold with the margin of ``hbu`` (8 ps) in one round of incremental
@@ -114,8 +128,8 @@ Attempt  Stage    Worst bin    Under 0   Under 30   Under 50   Under 100   SLVT 
 =======  =======  ===========  ========  =========  =========  ==========  ============
 
 After the full adder was barred, fewer than 400 endpoints lie within 50 ps of
-the period at any stage, and the repair's Vt swaps stay at 5,000 to 5,300
-cells, a third of the 25% cap (15,500 cells of 62,117). The cap is therefore
+the period at any stage, and the repair's Vt swaps stay at 3,600 to 5,300
+cells, a third of the 25% cap (15,500 cells of 62,117) at most. The cap is therefore
 not what limits the grade.
 
 3  Sign-off
@@ -145,7 +159,7 @@ power at TT, workload                  64.7 mW (release 1.1: 56.2 mW)
 frozen ports, pins, pin order,         unchanged against the 1.0 DEF
 outline
 cells, SLVT share                      62,117 cells, 8.1% SLVT
-wire length                            311,440 um
+wire length                            311,445 um
 DRC, LVS                               0 violations in 66 of 330 windows, pass
 =====================================  ==========================================
 
@@ -164,7 +178,8 @@ four-state reset                      every output known 2 cycles after reset
 accumulate loop                       360 of 360 sum bits in one cycle, worst +70.6 ps, read data to
                                       ``u_accumulator1.sum[79]``
 Vt share                              8.1% SLVT of 62,117 cells
-hold at the SRAM pins, FF             794 data inputs, worst +20.3 ps at ``u_pos1`` ``wd_in[33]``,
+hold at the SRAM pins, FF             770 timed data inputs and 24 tied to a constant, worst +17.5 ps
+                                      at ``u_pos0`` ``wd_in[50]`` with sign-off's FF parasitics,
                                       none under +10 ps
 ====================================  ==================================================================
 
