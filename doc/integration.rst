@@ -443,7 +443,10 @@ File              Bytes       SHA-256
 ================  ==========  ================================================================
 
 The layout behind them is ``build/eco1/6_final.def``, SHA-256
-``f9e3a0c324d9da6a770edfd595a4929d5366dfdfe8203ae19824b5567f2d076a``.
+``f9e3a0c324d9da6a770edfd595a4929d5366dfdfe8203ae19824b5567f2d076a``. The
+release run of release 1.2 rebuilt every one of these views byte for byte but
+the GDS, whose header holds the time it was written
+(``runs/13-release-1.2.rst``).
 
 The models carry the 5% derate of their constraints in their setup and hold
 arcs, but not in their clock-to-output arcs. The top must therefore derate the
@@ -469,3 +472,126 @@ The following is not part of the views or was not checked.
 * The abstract has no antenna figures, because the kit has no antenna rules.
 * The abstract and the models are judged by sign-off only at the top, where
   the block is a macro.
+
+
+10  Speed grade 1200
+====================
+
+Speed grade 1200 (level ``hbu_1200``) is the function of release 1.1 at
+833 ps, in the outline, pins and pin order of release 1.0 (*HBU
+specification*, Section 18). It drops into the same slot of a row, and
+Sections 2, 3, 5.1 and 6 hold for it as they stand. What differs for the
+chip is given in this section. The figures are sign-off's and the view
+checks' from the release run of release 1.2 (``runs/13-release-1.2.rst``).
+
+10.1  Clock and budgets
+-----------------------
+
+The grade is closed against the budgets given in the table below, counted
+from the mean clock arrival at its registers as for ``hbu``.
+
+===============================================  =============================
+Item                                             Grade 1200
+===============================================  =============================
+clock ``clk``, mode ``func``                     833 ps, 28 ps setup and 8 ps
+                                                 hold uncertainty
+clock ``clk``, mode ``shift``                    10 ns
+link inputs                                      403 ps outside
+link outputs                                     403 ps outside
+every other port                                 50% of the period
+port skew at the port registers, SS              9.1 ps (limit 41.65 ps)
+===============================================  =============================
+
+The link inputs are ``west_flit``, ``west_valid`` and ``east_credit``, and the
+link outputs ``east_flit``, ``east_valid`` and ``west_credit``. The two
+budgets of one link add up to at least the period less the setup
+uncertainty, so two abutted copies of the grade that meet their own budgets
+meet the link between them. Release 1.1 is signed off at 941 ps alone, so a
+row that runs at 833 ps is made of copies of the grade.
+
+The link between two abutted copies of the grade was timed flat from
+``hbu.v`` and ``hbu.spef`` at 833 ps, from one copy's east port registers to
+the next copy's west port registers for flit and valid, and back for the
+credit, with 28 ps of setup and 8 ps of hold uncertainty. The worst slacks
+are given in the table below, and the models read them within 2.3 ps.
+
+======  ===========================  ==========================  ===================  ==================
+Corner  Flit and valid, setup (ps)   Flit and valid, hold (ps)   Credit, setup (ps)   Credit, hold (ps)
+======  ===========================  ==========================  ===================  ==================
+SS      349.3                        190.2                       455.5                193.8
+TT      499.1                        127.3                       560.8                138.8
+FF      581.7                        86.0                        616.7                106.6
+======  ===========================  ==========================  ===================  ==================
+
+The mean clock arrival at the registers of the grade is 245.8 ps at SS,
+181.8 ps at TT and 145.2 ps at FF without a driver on ``clk``, and 272.6,
+198.0 and 155.4 ps with ``BUFx4_ASAP7_75t_L``, against 253.4 ps at SS for
+release 1.1. The top balances its clock to these figures as in Section 4.3.
+
+10.2  Threshold voltages, power and drop
+----------------------------------------
+
+The grade uses SLVT cells beside LVT and RVT, 5,022 of its 62,117 cells
+(8.1%). Its GDS and abstract therefore hold the SLVT implant layers, and the
+abstract blocks them over the whole block as it does the other layers. The
+figures of the grade are given in the table below.
+
+===================================  ==========================================
+Item                                 Value
+===================================  ==========================================
+static drop, VDD                     1.06%
+static drop, VSS                     1.43%
+macro power in the drop analysis     3.39, 1.81 and 1.02 mW (full rate at 1.2 GHz)
+power at TT on the workload          64.7 mW (release 1.1: 56.2 mW)
+of which the SRAM macros             49.8 mW (release 1.1: 44.2 mW)
+leakage of the standard cells, TT    88.7 uW (release 1.1: 24.7 uW)
+48 copies                            3.11 W
+===================================  ==========================================
+
+The leakage is the sum over the cells in sign-off's power run, and 67.3 uW of
+it is in the SLVT cells. Leakage at SS is several times that at TT.
+
+10.3  Scan and spare cells
+--------------------------
+
+The grade has 16 scan chains of 597 to 598 flops, in the pin order of
+Section 6, and the late-write flag flop is on a chain like every other flop.
+The chains differ from those of release 1.0 in their members, because the
+grade is placed anew, so test patterns must be generated for the grade. The
+grade holds 79 groups of spare cells, of the kinds of Section 7, on a
+18.384 um grid.
+
+10.4  Views
+-----------
+
+``make g1200-handoff`` writes the views of the grade to ``build/views-g1200``
+from the layout in ``build/g1200``, with the sessions and checks of Section 8.
+The models, the SDC and the link timing are at 833 ps with the grade's
+budgets. The abstract is also compared with that of release 1.0, made from
+the 1.0 layout into ``build/views-hbu``, by ``scripts/check_view_reference.py``:
+pin names, order, directions, uses, layers and rectangles must be equal, and
+size and obstructions are not compared. The views and their checksums are
+given in the table below.
+
+================  ==========  ================================================================
+File              Bytes       SHA-256
+================  ==========  ================================================================
+``hbu.gds``       87,131,128  ``a803ef7a6c21d5145192c52fbf8341a69110bd911f1e31e424b3c1b3e3095894``
+``hbu.spef``      53,066,009  ``64bfcab5e7fca2cd336acd7b6f0da0d905bff22192b3bbd97f13b303ac413e2c``
+``hbu.lef``       50,077      ``202094956cb6233f3eeda7e89579420fe1c5e9bcbe80cbbe513eba2a26faabd5``
+``hbu.v``         7,366,336   ``fee263f233ba35c92510e765a27e81cfaa5b03969b5fb292f0437cd4c1e70df7``
+``hbu_pg.v``      30,800,215  ``5e8296e24811cd7b270aa46efa4ab860c779318b10962d11f142d0e132c8e782``
+``hbu.sdc``       138,636     ``c912c327f766161c4c9d9d8e1c072e8de5697e358d8cf5a43ff65ce85b8a26ca``
+``hbu_ss.lib``    785,617     ``25b7b087de06ba242c85e62f2dad4de6738d6f55a5d5625731961a50c5083063``
+``hbu_tt.lib``    770,411     ``22d639e0a042ab419d3e0096dd9925c9c57b9dffe27bd4723778196f0094147d``
+``hbu_ff.lib``    767,332     ``beb4ed9bdd6de5b46672b33f6b47a5221ab5911698609e14eac08afb810b2791``
+================  ==========  ================================================================
+
+The abstract differs from that of release 1.0 only in two obstructions over
+the whole block, on the SLVT implant layers. Every port class of the SS, TT
+and FF models agreed with flat timing within 1.95 ps on every bit (57 of 57
+comparisons), and the abstract's 303 pins equal those of release 1.0 in name,
+order, direction, use, layer and rectangles.
+
+The layout behind them is ``build/g1200/6_final.def``, SHA-256
+``9bde32d9329249557fd9162bf17aef96aaf46b9c1a46a008226e7c77c7b0b913``.

@@ -50,7 +50,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--liberty", action="append", required=True, help="FF Liberty, SRAM views included")
-    parser.add_argument("--level", required=True, help="sign-off level whose bar is applied")
+    parser.add_argument("--level", required=True, help="sign-off level, named in the report; the bar is the same for every level")
     parser.add_argument("--top", default="hbu")
     parser.add_argument("--layout", help="DEF from which the SPEF must have been extracted")
     parser.add_argument("--extraction-record", help="report.json of the run that extracted the SPEF")

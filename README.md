@@ -8,6 +8,8 @@ credit-based flit link from the west, passes all other flits east, and returns
 one force flit per bead east at the end of each time step. The unit is
 hardened as one flat ASAP7 macro, level and top module `hbu`, at 1.0625 GHz
 (941 ps) at SS, 0.63 V, 100 C, and the chip abuts 48 copies in four rows of 12.
+Speed grade 1200, level `hbu_1200`, is the same unit at 1.2 GHz (833 ps) in
+the same outline and pins.
 
 ![Routed layout of hbu](doc/figures/hbu_routed.png)
 
@@ -16,30 +18,68 @@ one row along the north edge, with a channel at every pin edge, the link pins
 in the southern part of the west and east edges, and clock, reset and scan
 pins on the south edge. `doc/figures/hbu_eco1_changes.png` marks the spare
 cells and the rerouted nets of ECO 1, and `doc/figures/hbu_placed_modules.png`
-shows the placement coloured by module.
+shows the placement coloured by module. `doc/figures/hbu_1200_routed.png` shows
+the routed layout of speed grade 1200, with the same macro row and pins.
 
 ## Status
 
-This is release 1.1 of `hbu`: release 1.0 with ECO 1, which reports a
-position, topology or table write during COMPUTE in bit 106 of the status flit
-(the late-write flag, `doc/interface.rst`, Section 6.1). The ECO is made on
-the routed 1.0 layout with 13 spare cells and 33 rerouted nets, and no cell is
-added, removed, moved or resized. The 1.0 RTL, testbench, model, constraints
-and flow are unchanged, and the RTL, model and testbench of 1.1 are patches
-in `eco/` (`doc/specification.rst`, Section 17).
+This is release 1.2. It holds two levels:
 
-`make release` on a clean checkout of commit `9980836`, into an empty
-build folder, rebuilt the 1.0 layout unchanged (DEF SHA-256 `8e7ee8ca...`, as
-in release 1.0), ran the ECO on it, and printed, with `--release`:
+- `hbu`, release 1.1 as released: release 1.0 with ECO 1, which reports a
+  position, topology or table write during COMPUTE in bit 106 of the status
+  flit (the late-write flag, `doc/interface.rst`, Section 6.1). The ECO is made
+  on the routed 1.0 layout with 13 spare cells and 33 rerouted nets. The 1.0
+  RTL, testbench, model, constraints and flow are unchanged, and the RTL,
+  model and testbench of 1.1 are patches in `eco/` (`doc/specification.rst`,
+  Section 17).
+- `hbu_1200`, speed grade 1200: the function of release 1.1 at 833 ps
+  (1.2 GHz) at SS, placed and routed anew in the outline, pins and pin order
+  of release 1.0, with SLVT on 8.1% of the cells (`doc/specification.rst`,
+  Section 18). It drops into the same slot of a row.
+
+`make release` on a clean checkout of commit `ffcbe33`, into an empty
+build folder, in 61 minutes, rebuilt the 1.0 layout unchanged (final DEF
+SHA-256 `8e7ee8ca...`), ran ECO 1 on it (`f9e3a0c3...`, as in release 1.1),
+built the grade (`9bde32d9...`), and printed, with `--release`:
 
     SIGNOFF PASS hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hbu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The project's own checks passed on both final netlists and rejected their
-faulty inputs, which are made from the 1.0 netlist, and the hand-off views of
-the ECO layout passed their checks, the TT model included
-(`runs/11-release-1.1.rst`). No item is pending
-(there is no `signoff/pending`). Every figure below comes from that run unless the row says so.
+The project's own checks passed on all three final netlists and rejected
+their faulty inputs, and the hand-off views of ECO 1 and of the grade passed
+their checks (`runs/13-release-1.2.rst`). No item is pending: `tb/pending` is
+empty. Every figure below comes from that run unless the row says so.
+
+The targets of the grade are given in the table below, beside the figures of
+release 1.1 where they differ.
+
+| Target | Limit, grade 1200 | Measured, grade 1200 | Release 1.1 |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, func | 833 ps, slack >= 0 | +27.1 ps (TT +211.0, FF +262.6) | 941 ps, +20.1 ps |
+| Setup in shift, 10 ns | slack >= 0 | +4,703 ps at SS | +4,665 ps |
+| Hold at SS, TT, FF | slack >= 0 | +35.7, +20.7, +9.5 ps | +23.6, +13.9, +6.3 ps |
+| Hold at every SRAM input, FF | at least +10 ps | +17.5 ps, 0 of 770 timed inputs under the bar (24 more tied) | +6.3 ps |
+| Link port budgets | 403 ps in and out | met | 376 ps, met |
+| Link between two abutted copies, flat | slack >= 0 | setup +349.3 ps at SS, hold +86.0 ps at FF | +426.4, +81.4 ps |
+| Port skew at port registers | 5% or 30 ps of the mean | 9.1 ps | 10.7 ps |
+| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst +70.6 ps | +89.2 ps |
+| SLVT share of cells | at most 25% | 8.1% (5,022 of 62,117) | 0% |
+| Outline, pins, pin order | those of release 1.0 | equal (frozen check against the 1.0 DEF) | 1.0's |
+| Placed cells | about 50,000 | 62,117, 711 of them spare | 51,667 |
+| Utilization | outline of release 1.0 | 56.7% placed, 58.7% final (at most 65%) | 53.3% placed |
+| Static IR drop per rail | 2%, macros at 3.39, 1.81, 1.02 mW | 1.43% VSS, 1.06% VDD (estimate) | 1.27%, 0.77% |
+| Power at TT, workload | none | 64.7 mW, 49.8 mW in macros (estimate) | 56.2 mW, 44.2 mW |
+| Leakage of the cells at TT | none | 88.7 uW, 67.3 uW of it in SLVT, summed over sign-off's power run (estimate) | 24.7 uW |
+| Workload list, sustained rate, pass-through, interval | as for `hbu` | 1,075 cycles, 1.0, 3 cycles, 2 | the same |
+| DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) | the same |
+| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, the flag flop on a chain | flag flop on no chain |
+| Testbench coverage, mutants | as for `hbu` | 99.4% and 98.7%, 30 of 30 and 20 of 20 | the same |
+| Hand-off views | checked against the layout | LEF, SS, TT and FF models, netlist ports, pins against 1.0's abstract: pass | pass |
+
+The figures of release 1.1 are given in the table below, from its own release
+run (`runs/11-release-1.1.rst`). The release run of 1.2 signed it off again
+with the same final DEFs and figures.
 
 | Target | Limit | Measured, release 1.1 |
 |---|---|---|
@@ -79,12 +119,29 @@ Open, or resting on estimates:
   For the ECO they held every wire of the rerouted signal nets and every used
   spare cell. The kit has no antenna rules and no LVS deck, so antennas were
   not judged and LVS traced the metal to the cells' pins.
-- The flag flop of ECO 1 is a spare flop on no scan chain, so the scan test
-  does not reach it (`doc/integration.rst`, Section 6). Four faults of the
-  flag logic are invisible at the pins (`doc/design_review.rst`, E-4).
+- In release 1.1 the flag flop of ECO 1 is a spare flop on no scan chain, so
+  the scan test does not reach it (`doc/integration.rst`, Section 6). In the
+  grade it is on a chain. Four faults of the flag logic are invisible at the
+  pins (`doc/design_review.rst`, E-4).
 - The decaps have no Liberty view, and no dynamic drop was analysed.
-- Hold at FF is +6.3 ps, on writes into the position copies. A top can lose
-  4 to 6 ps of that in flat timing.
+- In release 1.1, hold at FF is +6.3 ps, on writes into the position copies.
+  A top can lose 4 to 6 ps of that in flat timing. The grade keeps +17.5 ps
+  at every SRAM input and +9.5 ps at its worst register.
+- With SLVT cells in the rows, every round of the routed timing repair is
+  undone, because its trial fill finds no fillers, so the grade's route stage
+  repairs hold once more with plain incremental routing
+  (`doc/design_review.rst`, G-6). The same repair does nothing for setup at
+  that stage.
+- The grade is placed anew, so its scan chains hold other flops than those of
+  release 1.0, and test patterns must be generated for it. Its leakage at SS
+  was not computed.
+- The port skew of every level is sign-off's figure from its clock check. The
+  project has no script of its own for it.
+- The hold check at the SRAM pins accepts sign-off's FF parasitics when the
+  final DEF's checksum is among sign-off's inputs, and falls back to the
+  flow's parasitics, with a note in its report, where sign-off has none.
+- A dry run of make (`make -n`) writes the input stamps of the stages it
+  looks at, though it builds nothing.
 - The saturation bounds of y, t, p, q, the unit vectors, the cosine and its
   powers, v, W1, W2 and the gradients cannot be reached with 16-bit
   displacements. They are kept as specified and listed with their largest
@@ -96,12 +153,15 @@ Open, or resting on estimates:
 - `tests/model/test_model.py` of release 1.0 stops on the folders of faulty
   inputs in `tests/cases/`. The patched copy of 1.1 runs it, and it passes
   there.
-- `make` rebuilds by file dates, so a fresh checkout runs every stage again.
+- Stages are keyed on the content of their inputs. The recipes of the
+  Makefile itself and the tool binaries are not hashed: after changing one,
+  delete the stamp of its stage in `build/<level>/inputs`.
 
 ## Use
 
 The project needs the installed `signoff` command (the sign-off, configured in
-`signoff/hbu.toml` for release 1.0 and `signoff/hbu_eco1.toml` for ECO 1),
+`signoff/hbu.toml` for release 1.0, `signoff/hbu_eco1.toml` for ECO 1 and
+`signoff/hbu_1200.toml` for speed grade 1200),
 OpenROAD, KLayout, Verilator, GNU patch, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and
 equivalence tools, with their versions and the step that each runs, are listed
@@ -115,33 +175,42 @@ It runs the testbench in sign-off for release 1.0 (`lock`, `design`, `bench`,
 `coverage`, `mutants`) and for the patched copy of ECO 1 (`lock`, `design`,
 `bench`), the flow through global placement and repair, equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF, the
-floorplan and scan check (also on a bad floorplan, which it must reject), and
-a check that the committed IR feed points are those that the floorplan gives.
+floorplan and scan check (also on a bad floorplan, which it must reject), a
+check that the committed IR feed points are those that the floorplan gives,
+and for the grade `lock` and `design` and its flow through placement with
+`signoff run --early`.
 
 `make signoff` rebuilds release 1.0 from an empty build folder to GDS and
 signs it off, then applies the patches of `eco/` to a copy in `build/eco1/src`,
 synthesizes the patched RTL, runs the ECO script `eco/eco1.tcl` on the routed
 1.0 database, merges its GDS, proves it equal to the patched RTL and signs it
-off (about 35 minutes in all, up to 36 GB of memory). After each sign-off it
-runs the project's own checks of that final netlist (scan shift through every
-chain, four-state reset, the one-cycle accumulate loop, SLVT share), and for
-1.0 also on faulty inputs that they must reject. Results go to `build/hbu` and
-`build/eco1`, and sign-off's reports to `build/signoff/hbu` and
-`build/signoff/hbu_eco1`. Other targets are `synth`, `floorplan`, `place`,
-`cts`, `route`, `final`, `gds`, `picture`, `final-picture`, `module-picture`,
-`eco-source`, `eco-synth`, `eco`, `eco-gds`, `eco-picture`,
-`eco-equivalence`, `power-sources`, `worst-paths`, `equivalence`, `early` and
-`clean`.
+off, and then builds speed grade 1200 from the same patched copy in
+`build/g1200` and signs it off (about 60 minutes in all, up to 36 GB of
+memory). After each sign-off it runs the project's own checks of that final
+netlist (scan shift through every chain, four-state reset, the one-cycle
+accumulate loop, SLVT share, and for the grade the hold margin at the SRAM
+pins) and shows that each rejects its faulty input. Sign-off's reports go to
+`build/signoff/hbu`, `build/signoff/hbu_eco1` and `build/signoff/hbu_1200`.
+Other targets are `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
+`gds`, `picture`, `final-picture`, `module-picture`, `eco-source`,
+`eco-synth`, `eco`, `eco-gds`, `eco-picture`, `eco-equivalence`,
+`power-sources`, `worst-paths`, `equivalence`, `early` and `clean`. Any of
+them runs on the grade as `make g1200-TARGET`, and `make
+g1200-slack-histograms` writes the setup slack histograms of the grade's
+stages.
 
 `make handoff` writes the views for chip integration into `build/views`: GDS,
 LEF abstract, Liberty models at SS, TT and FF, netlists with and without
 supplies, SPEF and the SDC of the port budgets, with a manifest of sizes and
 checksums. `make check-views` holds the abstract, the three models and the
 netlists' ports to the final layout and the RTL, and `make check-views-bad`
-shows that each check rejects a faulty view. `make release` runs
-`make signoff` with the release bars of the sign-off command, then builds the
-views of the ECO layout (`make eco-handoff`) and checks them, and logs all of
-it to `build/release.log`. `doc/integration.rst` gives the integration notes.
+shows that each check rejects a faulty view. `make eco-handoff` builds the
+views of release 1.1 from the ECO layout, and `make g1200-handoff` those of
+the grade into `build/views-g1200`, where the abstract's pins are also held to
+the abstract of release 1.0. `make release` runs `make signoff` with the
+release bars of the sign-off command, then builds and checks the views of
+ECO 1 and of the grade, and logs all of it to `build/release.log`.
+`doc/integration.rst` gives the integration notes, Section 10 for the grade.
 
 ## Contents
 
@@ -152,11 +221,11 @@ it to `build/release.log`. `doc/integration.rst` gives the integration notes.
 | `model/` | bit-exact reference model, test case generator, saturation bounds |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
-| `tb/` | self-checking top-level testbench of release 1.0 |
+| `tb/` | self-checking top-level testbench of release 1.0, and the list of pending items (empty) |
 | `tests/` | generated cases, unit benches, model self-test, faulty inputs of the own checks |
-| `constraints/` | SDC of modes `func` and `shift` |
+| `constraints/` | SDC of modes `func` and `shift`, and the functional SDC of speed grade 1200 |
 | `flow/` | floorplan, pins, power grid, scan, spares, placement, decaps, routing, pictures and views |
 | `scripts/` | floorplan check, own checks of the final netlist, view checks, feed points, hand-off and ECO targets |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of 1.0 and ECO 1, locked limits, open items |
+| `signoff/` | sign-off configurations of 1.0, ECO 1 and speed grade 1200, locked limits, IR feed points |
 | `runs/` | table and records of the runs |
