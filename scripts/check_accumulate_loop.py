@@ -64,6 +64,59 @@ def unlinked_cells(log_lines):
     return sorted(master for master in masters if not master.startswith(PHYSICAL))
 
 
+def check_extraction(args, report):
+    """The parasitics belong to the layout if sign-off's record lists the
+    layout's path among its inputs with the checksum that it has now."""
+    try:
+        with open(args.extraction_record) as record:
+            extracted = json.load(record)["inputs"]
+        same = extracted.get(os.path.normpath(args.layout)) == sha256(args.layout)
+        report("extraction", same,
+               f"{args.spef} was extracted from {args.layout} as it is now" if same else
+               f"{args.spef} was not extracted from {args.layout} as it is now")
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        report("extraction", False, f"no record of the extraction in {args.extraction_record} ({error})")
+
+
+def run_timer(args, script, prefix, report):
+    """Time the netlist with the timer script, whose inputs are handed over in
+    environment variables named PREFIX_*, and report the run, the parasitics
+    and the Liberty views."""
+    shutil.rmtree(args.out, ignore_errors=True)
+    os.makedirs(args.out)
+    libraries, gate_arcs = clock_gate_copies(args.liberty, os.path.join(args.out, "liberty"))
+    inputs = {"LIBERTY": " ".join(os.path.abspath(path) for path in libraries),
+              "NETLIST": os.path.abspath(args.netlist),
+              "SPEF": os.path.abspath(args.spef),
+              "SDC": os.path.abspath(args.sdc),
+              "TOP": args.top,
+              "OUT": os.path.abspath(args.out)}
+    environment = dict(os.environ, **{f"{prefix}_{name}": value for name, value in inputs.items()})
+    log_path = os.path.join(args.out, "sta.log")
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run([args.sta, "-no_splash", "-exit", script], env=environment,
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        status = f"time-out after {args.timeout} s"
+    except OSError as error:
+        status = str(error)
+    with open(log_path) as log:
+        log_lines = log.read().splitlines()
+    errors = [line for line in log_lines if line.startswith("Error")]
+    mismatches = [line for line in log_lines if SPEF_MISMATCH.match(line)]
+    unlinked = unlinked_cells(log_lines)
+    report("timer", status == 0 and not errors,
+           f"exit {status}" + (f", {errors[0]}" if errors else "") + f", log in {log_path}")
+    report("parasitics", status == 0 and not mismatches,
+           f"{len(mismatches)} nets or pins of the SPEF not found in the netlist" +
+           (f", such as: {mismatches[0].split(', ', 1)[-1]}" if mismatches else ""))
+    report("liberty", status == 0 and not unlinked,
+           (f"no Liberty view of {', '.join(unlinked[:4])}" if unlinked else
+            f"every cell has a view in the {len(args.liberty)} files") +
+           f", {gate_arcs} clock gate arcs read without their condition")
+
+
 def read_table(path):
     rows = []
     unread = []
@@ -131,52 +184,12 @@ def main():
         finish()
 
     if args.extraction_record:
-        try:
-            with open(args.extraction_record) as record:
-                extracted = json.load(record)["inputs"]
-            same = sha256(args.layout) in extracted.values()
-            report("extraction", same,
-                   f"{args.spef} was extracted from {args.layout} as it is now" if same else
-                   f"{args.spef} was not extracted from {args.layout} as it is now")
-        except (OSError, ValueError, KeyError, TypeError) as error:
-            report("extraction", False, f"no record of the extraction in {args.extraction_record} ({error})")
+        check_extraction(args, report)
 
     # --------------------------------------------------------------------------
     # Static timing
     # --------------------------------------------------------------------------
-    shutil.rmtree(args.out, ignore_errors=True)
-    os.makedirs(args.out)
-    libraries, gate_arcs = clock_gate_copies(args.liberty, os.path.join(args.out, "liberty"))
-    environment = dict(os.environ,
-                       LOOP_LIBERTY=" ".join(os.path.abspath(path) for path in libraries),
-                       LOOP_NETLIST=os.path.abspath(args.netlist),
-                       LOOP_SPEF=os.path.abspath(args.spef),
-                       LOOP_SDC=os.path.abspath(args.sdc),
-                       LOOP_TOP=args.top,
-                       LOOP_OUT=os.path.abspath(args.out))
-    log_path = os.path.join(args.out, "sta.log")
-    try:
-        with open(log_path, "w") as log:
-            status = subprocess.run([args.sta, "-no_splash", "-exit", SCRIPT], env=environment,
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        status = f"time-out after {args.timeout} s"
-    except OSError as error:
-        status = str(error)
-    with open(log_path) as log:
-        log_lines = log.read().splitlines()
-    errors = [line for line in log_lines if line.startswith("Error")]
-    mismatches = [line for line in log_lines if SPEF_MISMATCH.match(line)]
-    report("timer", status == 0 and not errors,
-           f"exit {status}" + (f", {errors[0]}" if errors else "") + f", log in {log_path}")
-    report("parasitics", status == 0 and not mismatches,
-           f"{len(mismatches)} nets or pins of the SPEF not found in the netlist" +
-           (f", such as: {mismatches[0].split(', ', 1)[-1]}" if mismatches else ""))
-    unlinked = unlinked_cells(log_lines)
-    report("liberty", status == 0 and not unlinked,
-           (f"no Liberty view of {', '.join(unlinked[:4])}" if unlinked else
-            f"every cell has a view in the {len(args.liberty)} files") +
-           f", {gate_arcs} clock gate arcs read without their condition")
+    run_timer(args, SCRIPT, "LOOP", report)
 
     table_path = os.path.join(args.out, "loop.tsv")
     if not os.path.exists(table_path):

@@ -4,14 +4,11 @@
 # ==============================================================================
 
 import argparse
-import json
 import os
 import re
-import shutil
-import subprocess
 import sys
 
-from check_accumulate_loop import SPEF_MISMATCH, clock_gate_copies, sha256, unlinked_cells
+from check_accumulate_loop import check_extraction, run_timer
 
 HOLD_BAR_PS = 10.0
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_macro_hold.tcl")
@@ -97,15 +94,7 @@ def main():
         finish()
 
     if args.extraction_record:
-        try:
-            with open(args.extraction_record) as record:
-                extracted = json.load(record)["inputs"]
-            same = sha256(args.layout) in extracted.values()
-            report("extraction", same,
-                   f"{args.spef} was extracted from {args.layout} as it is now" if same else
-                   f"{args.spef} was not extracted from {args.layout} as it is now")
-        except (OSError, ValueError, KeyError, TypeError) as error:
-            report("extraction", False, f"no record of the extraction in {args.extraction_record} ({error})")
+        check_extraction(args, report)
     else:
         note("extraction", f"no sign-off extraction at FF, so the parasitics are the flow's ({args.spef}), "
                            f"from its one RC corner")
@@ -113,39 +102,7 @@ def main():
     # --------------------------------------------------------------------------
     # Static timing
     # --------------------------------------------------------------------------
-    shutil.rmtree(args.out, ignore_errors=True)
-    os.makedirs(args.out)
-    libraries, gate_arcs = clock_gate_copies(args.liberty, os.path.join(args.out, "liberty"))
-    environment = dict(os.environ,
-                       HOLD_LIBERTY=" ".join(os.path.abspath(path) for path in libraries),
-                       HOLD_NETLIST=os.path.abspath(args.netlist),
-                       HOLD_SPEF=os.path.abspath(args.spef),
-                       HOLD_SDC=os.path.abspath(args.sdc),
-                       HOLD_TOP=args.top,
-                       HOLD_OUT=os.path.abspath(args.out))
-    log_path = os.path.join(args.out, "sta.log")
-    try:
-        with open(log_path, "w") as log:
-            status = subprocess.run([args.sta, "-no_splash", "-exit", SCRIPT], env=environment,
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        status = f"time-out after {args.timeout} s"
-    except OSError as error:
-        status = str(error)
-    with open(log_path) as log:
-        log_lines = log.read().splitlines()
-    errors = [line for line in log_lines if line.startswith("Error")]
-    mismatches = [line for line in log_lines if SPEF_MISMATCH.match(line)]
-    unlinked = unlinked_cells(log_lines)
-    report("timer", status == 0 and not errors,
-           f"exit {status}" + (f", {errors[0]}" if errors else "") + f", log in {log_path}")
-    report("parasitics", status == 0 and not mismatches,
-           f"{len(mismatches)} nets or pins of the SPEF not found in the netlist" +
-           (f", such as: {mismatches[0].split(', ', 1)[-1]}" if mismatches else ""))
-    report("liberty", status == 0 and not unlinked,
-           (f"no Liberty view of {', '.join(unlinked[:4])}" if unlinked else
-            f"every cell has a view in the {len(args.liberty)} files") +
-           f", {gate_arcs} clock gate arcs read without their condition")
+    run_timer(args, SCRIPT, "HOLD", report)
 
     table_path = os.path.join(args.out, "pins.tsv")
     if not os.path.exists(table_path):

@@ -52,7 +52,8 @@ $(G1200_BUILD)/inputs/design.json.sha256: $(ECO_SOURCE)/design.json FORCE
 # Hand-off views
 # ------------------------------------------------------------------------------
 # The abstract of 1.0 is made beside the grade's views, whose pins must equal
-# it. Neither layout is remade by a hand-off.
+# it. Neither layout is remade by a hand-off, so the views are made anew each
+# time rather than judged by the dates of layouts held with -o.
 G1200_VIEWS     := build/views-g1200
 G1200_REFERENCE := build/views-hbu
 G1200_KEEP      := -o $(G1200_BUILD)/6_final.odb -o $(G1200_BUILD)/6_final.def -o $(G1200_BUILD)/6_final.spef \
@@ -60,6 +61,7 @@ G1200_KEEP      := -o $(G1200_BUILD)/6_final.odb -o $(G1200_BUILD)/6_final.def -
 
 .PHONY: g1200-handoff
 g1200-handoff: $(G1200_BUILD)/design.json
+	rm -rf $(G1200_VIEWS)
 	$(MAKE) --no-print-directory VIEWS=$(G1200_REFERENCE) -o $(BUILD)/6_final.odb -o $(BUILD)/6_final.spef \
 	    $(G1200_REFERENCE)/hbu.lef
 	+$(G1200_MAKE) $(G1200_KEEP) VIEWS=$(G1200_VIEWS) VIEW_CHECKS=$(G1200_VIEWS)/checks \

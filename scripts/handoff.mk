@@ -43,11 +43,12 @@ $(VIEWS)/hbu.spef: $(BUILD)/6_final.spef | $(VIEWS)/log
 # ------------------------------------------------------------------------------
 # The models are timed as the top will see them, and the netlist with its
 # parasitics flat, to compare the two.
-$(VIEWS)/log/link.rpt $(VIEWS)/log/hbu_pair.v &: $(TIMING_VIEWS) $(SDC_FUNC) flow/views_link.tcl
+$(VIEWS)/log/link.rpt $(VIEWS)/log/hbu_pair.v &: $(TIMING_VIEWS) $(SDC_FUNC) flow/views_link.tcl flow/link_report.tcl
 	$(call run_views,views_link,link)
 	head -3 $(VIEWS)/log/link.rpt
 
-$(VIEWS)/log/link_flat.rpt: $(VIEWS)/log/hbu_pair.v $(VIEWS)/hbu.v $(VIEWS)/hbu.spef $(SDC_FUNC) flow/views_flat.tcl
+$(VIEWS)/log/link_flat.rpt: $(VIEWS)/log/hbu_pair.v $(VIEWS)/hbu.v $(VIEWS)/hbu.spef $(SDC_FUNC) \
+                            flow/views_flat.tcl flow/link_report.tcl
 	$(call run_views,views_flat,link_flat)
 	head -3 $@
 
