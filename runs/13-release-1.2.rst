@@ -139,6 +139,17 @@ DEF of run 12 (SHA-256 ``9bde32d9...``)::
 In a fresh clone with its build folder linked to a folder built before, and
 after ``touch`` of every source, ``make place`` ran nothing for 1.0 (0.3 s).
 
+4  After the release run
+=======================
+
+Commit ``bdc76b5`` moved the timer run and the extraction guard of the loop
+and SRAM hold checks into one function each, and the pair report of the two
+view sessions into ``flow/link_report.tcl``. The layouts are untouched. On the
+grade's layout of this run's DEF, the loop check (+70.6 ps), the SRAM hold
+check (+17.5 ps) and both faulty cases gave the same lines as before, and the
+grade's views rebuilt with byte-identical link reports and manifest, but for
+the GDS time stamp.
+
 Not checked in this run: DRC ran on 66 of the 330 windows that sign-off draws,
 for each level. The SRAM figures rest on typical-only views. A stamp does not
 hold the recipes of the Makefile itself, nor the tool binaries.
