@@ -189,7 +189,8 @@ off, and then builds speed grade 1200 from the same patched copy in
 memory). After each sign-off it runs the project's own checks of that final
 netlist (scan shift through every chain, four-state reset, the one-cycle
 accumulate loop, SLVT share, and for the grade the hold margin at the SRAM
-pins) and shows that each rejects its faulty input. Sign-off's reports go to
+pins), and for 1.0 and the grade shows that each rejects its faulty input.
+Sign-off's reports go to
 `build/signoff/hbu`, `build/signoff/hbu_eco1` and `build/signoff/hbu_1200`.
 Other targets are `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `picture`, `final-picture`, `module-picture`, `eco-source`,
