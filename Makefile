@@ -38,6 +38,10 @@ MACRO_LIBERTY := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 # (runs/06-abutment.rst). Left empty, the floorplan is sized from the netlist.
 DIE_WIDTH ?= 211.68
 UTILIZATION ?= 0.53
+# Macro arrangement of flow/floorplan.py, and the top of the link pin band as
+# a share of the die height
+ARRANGEMENT ?= row
+LINK_BAND_SHARE ?= 0.45
 
 include tools/tools.mk
 include scripts/own_checks.mk
@@ -123,18 +127,18 @@ floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json &: $(STAMPS)/floorplan_plan.sha256
 	python3 flow/floorplan.py --netlist $(BUILD)/1_synth.v $(foreach lef,$(LEFS),--lef $(lef)) \
-	    --utilization $(UTILIZATION) $(if $(DIE_WIDTH),--die-width $(DIE_WIDTH)) \
+	    --utilization $(UTILIZATION) $(if $(DIE_WIDTH),--die-width $(DIE_WIDTH)) --arrangement $(ARRANGEMENT) \
 	    --tcl $(BUILD)/floorplan_plan.tcl --json $(BUILD)/floorplan.json
 
 $(STAMPS)/floorplan_plan.sha256: $(BUILD)/1_synth.v FORCE
-	+$(call stamp,$(BUILD)/1_synth.v flow/floorplan.py $(LEFS),UTILIZATION DIE_WIDTH)
+	+$(call stamp,$(BUILD)/1_synth.v flow/floorplan.py $(LEFS),UTILIZATION DIE_WIDTH ARRANGEMENT)
 
 $(BUILD)/pins.tcl $(BUILD)/pins.json &: $(STAMPS)/pins.sha256
 	python3 flow/pins.py --netlist $(BUILD)/1_synth.v --floorplan $(BUILD)/floorplan.json \
-	    --tcl $(BUILD)/pins.tcl --json $(BUILD)/pins.json
+	    --link-band-share $(LINK_BAND_SHARE) --tcl $(BUILD)/pins.tcl --json $(BUILD)/pins.json
 
 $(STAMPS)/pins.sha256: $(BUILD)/1_synth.v $(BUILD)/floorplan.json FORCE
-	+$(call stamp,$(BUILD)/1_synth.v $(BUILD)/floorplan.json flow/pins.py)
+	+$(call stamp,$(BUILD)/1_synth.v $(BUILD)/floorplan.json flow/pins.py,LINK_BAND_SHARE)
 
 FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/setup.tcl flow/floorplan.tcl flow/tapcells.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
@@ -292,6 +296,7 @@ signoff:
 	$(MAKE) own-checks own-checks-bad
 	$(MAKE) eco-signoff
 	$(MAKE) g1200-signoff
+	$(MAKE) compact-signoff
 
 # The release run signs off 1.0, ECO 1 and speed grade 1200 with the release
 # bars, on layouts built from the sources into an empty folder, then builds
@@ -303,20 +308,40 @@ release:
 	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release && \
 	  $(MAKE) --no-print-directory eco-handoff && \
 	  $(MAKE) --no-print-directory g1200-handoff && \
-	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(G1200_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
+	  $(MAKE) --no-print-directory compact-handoff && \
+	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(G1200_BUILD)/6_final.def \
+	      $(COMPACT_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
+# ------------------------------------------------------------------------------
+# Leakage
+# ------------------------------------------------------------------------------
+# Leakage of the final cells by threshold voltage at TT and SS, a figure that
+# sign-off gives at TT alone: make leakage, or g1200-leakage and so on.
+LEAKAGE_CORNERS := TT SS
+
+.PHONY: leakage
+leakage: $(BUILD)/6_final.odb
+	for corner in $(LEAKAGE_CORNERS); do \
+	    export LEAKAGE_CORNER=$$corner LEAKAGE_REPORT=$(BUILD)/leakage_$$corner.txt; \
+	    $(call run_report,flow/leakage.tcl,$(BUILD)/leakage_$$corner.log); \
+	done
+	tail -n +1 $(BUILD)/leakage_*.txt
+
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef $(lef))
-BAD_FLOORPLAN   = tests/cases/floorplan_bad
+BAD_FLOORPLAN   ?= tests/cases/floorplan_bad
+BAD_FLOORPLAN_FLOW ?= tests/cases/floorplan_bad/flow
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_floorplan.def --flow flow \
-	    $(if $(UTILIZATION_MAX),--utilization-max $(UTILIZATION_MAX)) $(if $(LIMITS),--limits $(LIMITS))
+	    $(if $(UTILIZATION_MAX),--utilization-max $(UTILIZATION_MAX)) $(if $(LIMITS),--limits $(LIMITS)) \
+	    $(FLOORPLAN_CHECK_FLAGS)
 
 # The faulty case must fail, and on every check that its expected.txt names.
 check-floorplan-bad: | $(BUILD)
 	$(CHECK_FLOORPLAN) --def $(BAD_FLOORPLAN)/hbu.def --floorplan-def $(BAD_FLOORPLAN)/hbu.def \
-	    --flow $(BAD_FLOORPLAN)/flow > $(BUILD)/floorplan_bad.txt; test $$? -eq 1
+	    --flow $(BAD_FLOORPLAN_FLOW) $(if $(LIMITS),--limits $(LIMITS)) $(FLOORPLAN_CHECK_FLAGS) \
+	    > $(BUILD)/floorplan_bad.txt; test $$? -eq 1
 	while read -r check; do \
 	    grep -q "^FAIL  $$check " $(BUILD)/floorplan_bad.txt || { echo "not caught: $$check"; exit 1; }; \
 	done < $(BAD_FLOORPLAN)/expected.txt
@@ -324,7 +349,8 @@ check-floorplan-bad: | $(BUILD)
 
 CI_STEPS := signoff-bench eco-signoff-bench place equivalence early check-floorplan check-floorplan-bad \
             check-power-sources g1200-signoff-function g1200-early g1200-equivalence g1200-check-floorplan \
-            g1200-check-power-sources
+            g1200-check-power-sources compact-signoff-function compact-early compact-equivalence \
+            compact-check-floorplan compact-check-floorplan-bad compact-check-power-sources
 
 # Every step runs, also after a failure, so one run shows all that fails.
 ci:
@@ -338,9 +364,10 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(G1200_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(G1200_BUILD) $(COMPACT_BUILD)
 
 include scripts/handoff.mk
 include scripts/view_checks.mk
 include scripts/eco.mk
 include scripts/grade.mk
+include scripts/compact.mk

@@ -26,18 +26,36 @@ ABUT_PITCH = 0.432
 BACK_GAP = 0.2
 
 # ------------------------------------------------------------------------------
-# Macro row, west to east
+# Macro rows, west to east
 # ------------------------------------------------------------------------------
 # Pins sit on the left edge as drawn (R0), so MY turns them east. Every R0
 # macro has a channel on its west side, which the MY macro beyond it shares.
-MACRO_ROW = [
-    "channel", ("u_topo0", "R0"),
-    ("u_topo1", "MY"), "channel", ("u_pos0", "R0"),
-    ("u_pos1", "MY"), "channel", ("u_pos2", "R0"),
-    ("u_table", "MY"), "channel", ("u_acc0", "R0"),
-    "channel", ("u_acc1", "R0"),
-    "channel", ("u_acc2", "R0"),
-]
+# A list is a column of macros stacked from the north edge down.
+MACRO_ROWS = {
+    "row": [
+        "channel", ("u_topo0", "R0"),
+        ("u_topo1", "MY"), "channel", ("u_pos0", "R0"),
+        ("u_pos1", "MY"), "channel", ("u_pos2", "R0"),
+        ("u_table", "MY"), "channel", ("u_acc0", "R0"),
+        "channel", ("u_acc1", "R0"),
+        "channel", ("u_acc2", "R0"),
+    ],
+    # The compact outline has room for five channels. The topology banks are
+    # stacked at the west edge and share the channel of u_pos0, so that every
+    # accumulator keeps a channel of its own for its loop.
+    "compact": [
+        [("u_topo0", "MY"), ("u_topo1", "MY")],
+        "channel", ("u_pos0", "R0"),
+        ("u_pos1", "MY"), "channel", ("u_pos2", "R0"),
+        ("u_table", "MY"), "channel", ("u_acc0", "R0"),
+        "channel", ("u_acc1", "R0"),
+        "channel", ("u_acc2", "R0"),
+    ],
+}
+
+
+def column(slot):
+    return slot if isinstance(slot, list) else [slot]
 
 
 def read_lef_sizes(paths):
@@ -89,6 +107,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--die-width", type=float, default=0.0,
                         help="fixed die width in um; 0 sizes the die from the netlist")
+    parser.add_argument("--arrangement", choices=sorted(MACRO_ROWS), default="row")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -113,7 +132,8 @@ def main():
             scan_area += (sizes[twin][0] - width) * height
     macro_area = sum(width * height for _, _, width, height in macros.values())
 
-    planned = [slot[0] for slot in MACRO_ROW if slot != "channel"]
+    macro_row = MACRO_ROWS[args.arrangement]
+    planned = [name for slot in macro_row if slot != "channel" for name, _ in column(slot)]
     if sorted(planned) != sorted(macros):
         sys.exit(f"floorplan: macros {sorted(macros)} do not match the row {sorted(planned)}")
 
@@ -138,11 +158,12 @@ def main():
     core_width = core[2] - core[0]
 
     # Macro row
-    macro_width = sum(macros[slot[0]][2] for slot in MACRO_ROW if slot != "channel")
-    channels = MACRO_ROW.count("channel")
-    back_gaps = sum(1 for first, second in zip(MACRO_ROW, MACRO_ROW[1:]) if "channel" not in (first, second))
-    # Each macro is snapped up to the site grid, so one site per macro is held back.
-    snapping = len(macros) * SITE_WIDTH
+    columns = [column(slot) for slot in macro_row if slot != "channel"]
+    macro_width = sum(max(macros[name][2] for name, _ in stack) for stack in columns)
+    channels = macro_row.count("channel")
+    back_gaps = sum(1 for first, second in zip(macro_row, macro_row[1:]) if "channel" not in (first, second))
+    # Each column is snapped up to the site grid, so one site per column is held back.
+    snapping = len(columns) * SITE_WIDTH
     channel = snap_down((core_width - macro_width - back_gaps * BACK_GAP - snapping) / channels,
                         SITE_WIDTH)
     if channel < CHANNEL_MIN:
@@ -152,7 +173,7 @@ def main():
     places = {}
     x = core[0]
     previous = "channel"
-    for slot in MACRO_ROW:
+    for slot in macro_row:
         if slot == "channel":
             x += channel
             previous = slot
@@ -160,13 +181,15 @@ def main():
         if previous != "channel":
             x += BACK_GAP
         previous = slot
-        name, orientation = slot
-        full_name, master, width, height = macros[name]
         x = snap_up(x, SITE_WIDTH)
-        y = snap_down(core[3] - height, M4_PITCH)
-        places[name] = {"instance": full_name, "master": master, "orientation": orientation,
-                        "x": round(x, 3), "y": round(y, 3), "width": width, "height": height}
-        x += width
+        top = core[3]
+        for name, orientation in column(slot):
+            full_name, master, width, height = macros[name]
+            y = snap_down(top - height, M4_PITCH)
+            places[name] = {"instance": full_name, "master": master, "orientation": orientation,
+                            "x": round(x, 3), "y": round(y, 3), "width": width, "height": height}
+            top = y - BACK_GAP
+        x += max(macros[name][2] for name, _ in column(slot))
     if x > core[2] + 1e-6:
         sys.exit(f"floorplan: the macro row ends at {x:.3f} um, east of the core")
 

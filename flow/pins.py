@@ -13,7 +13,6 @@ M4_OFFSET = 0.012
 M5_PITCH = 0.048
 M5_OFFSET = 0.012
 LINK_BAND_START = 4.0
-LINK_BAND_SHARE = 0.45
 SOUTH_PITCH = 0.480
 SCAN_CHAINS = 16
 
@@ -48,6 +47,8 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--link-band-share", type=float, default=0.45,
+                        help="top of the link pin band as a share of the die height")
     args = parser.parse_args()
 
     ports = read_ports(args.netlist)
@@ -63,7 +64,7 @@ def main():
     # pin: credit, valid, then the flit from bit 0 up.
     west = ["west_credit", "west_valid"] + bits(ports, "west_flit")
     east = ["east_credit", "east_valid"] + bits(ports, "east_flit")
-    band = LINK_BAND_SHARE * die_height - LINK_BAND_START
+    band = args.link_band_share * die_height - LINK_BAND_START
     pitch = max(M4_PITCH, M4_PITCH * int(band / len(west) / M4_PITCH))
     for index, (west_pin, east_pin) in enumerate(zip(west, east)):
         y = on_track(LINK_BAND_START + index * pitch, M4_PITCH, M4_OFFSET)

@@ -158,13 +158,22 @@ def overlap(low_a, high_a, low_b, high_b):
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-def check_outline(report, design, floorplan, masters, utilization_max):
+def check_outline(report, design, floorplan, masters, limits, utilization_max, utilization_min):
     left, bottom, right, top = design["die"]
     width, height = right - left, top - bottom
     pitches = width / ABUT_PITCH
     report.check("outline", abs(width - ASPECT * height) < 0.0015 and abs(pitches - round(pitches)) < 1e-6,
                  f"die {width:.3f} x {height:.3f} um, ratio {width / height:.4f}, "
                  f"{pitches:.2f} abutment pitches of {ABUT_PITCH} um")
+
+    # The die area goal of the limits, where they give one
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if goals:
+        low = max(goal.get("min", 0.0) for goal in goals)
+        high = min(goal.get("max", float("inf")) for goal in goals)
+        area = width * height
+        report.check("die area", low <= area <= high,
+                     f"{area:.1f} um2, goal {low:g} to {high:g} um2")
 
     core = [min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"])]
@@ -181,12 +190,15 @@ def check_outline(report, design, floorplan, masters, utilization_max):
         area += size[0] * size[1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
-    if utilization_max is None:
-        report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     f"{utilization:.2f}% of the core when placed, target {UTILIZATION:.0f}%")
-    else:
+    if utilization_min is not None:
+        report.check("utilization", utilization >= utilization_min,
+                     f"{utilization:.2f}% of the core when placed, at least {utilization_min:.0f}%")
+    elif utilization_max is not None:
         report.check("utilization", utilization <= utilization_max,
                      f"{utilization:.2f}% of the core when placed, at most {utilization_max:.0f}%")
+    else:
+        report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{utilization:.2f}% of the core when placed, target {UTILIZATION:.0f}%")
     return core
 
 
@@ -205,13 +217,27 @@ def macro_boxes(design, masters):
     return boxes
 
 
-def check_macros(report, design, masters, core):
+def check_macros(report, design, masters, core, stacked):
     boxes = macro_boxes(design, masters)
-    order = [name for name, _ in sorted(boxes.items(), key=lambda item: item[1]["box"][0])]
-    report.check("macro order", order == MACRO_ORDER, "west to east: " + " ".join(order))
+    order = [name for name, _ in sorted(boxes.items(), key=lambda item: (item[1]["box"][0], -item[1]["box"][1]))]
+    report.check("macro order", order == MACRO_ORDER, "west to east, then north to south: " + " ".join(order))
 
-    north = all(abs(macro["box"][3] - core[3]) < ROW_HEIGHT for macro in boxes.values())
-    report.check("macro row", north, "every macro ends on the north edge of the core")
+    # A stacked macro sits right under another one, on the same west edge.
+    misplaced = []
+    for name, macro in boxes.items():
+        x0, y0, x1, y1 = macro["box"]
+        if name not in stacked:
+            if abs(y1 - core[3]) >= ROW_HEIGHT:
+                misplaced.append(name)
+            continue
+        above = [other for other in boxes.values()
+                 if other is not macro and abs(other["box"][0] - x0) < 0.001 and 0 < other["box"][1] - y1 < 1.0]
+        if not above:
+            misplaced.append(name)
+    report.check("macro row", not misplaced,
+                 "every macro ends on the north edge of the core" +
+                 (f", or right under another ({', '.join(stacked)})" if stacked else "") +
+                 (f"; not so: {', '.join(misplaced)}" if misplaced else ""))
 
     narrow = []
     for name, macro in boxes.items():
@@ -245,7 +271,7 @@ def check_macros(report, design, masters, core):
                  (f", such as {intruders[0]}" if intruders else ""))
 
 
-def check_pins(report, design, limits):
+def check_pins(report, design, masters, limits, below_macros):
     left, bottom, right, top = design["die"]
     wrong = []
     for name, pin in design["pins"].items():
@@ -281,6 +307,16 @@ def check_pins(report, design, limits):
                 unmatched.append(name)
     report.check("link order", not unmatched,
                  ", ".join(unmatched[:4]) if unmatched else "west and east link pins share their y-order")
+
+    # No link pin may face a macro or its keep-out, on either edge.
+    if below_macros:
+        ceiling = min(macro["box"][1] for macro in macro_boxes(design, masters).values()) - MACRO_KEEP_OUT
+        high = [name for name, pin in design["pins"].items()
+                if port_base(name) in WEST_PORTS + EAST_PORTS and pin["y"] >= ceiling]
+        highest = max(pin["y"] for name, pin in design["pins"].items() if port_base(name) in WEST_PORTS + EAST_PORTS)
+        report.check("link band", not high,
+                     f"link pins up to y = {highest:.3f} um, keep-outs from {ceiling:.3f} um" +
+                     (f"; {len(high)} above, such as {high[0]}" if high else ""))
 
     top_layer = LAYERS.index(limits["routing"]["top_layer"])
     supply_layer = limits["routing"]["top_supply_layer"]
@@ -363,6 +399,12 @@ def main():
     parser.add_argument("--utilization-max", type=float,
                         help="bound in percent for a level whose outline another level fixed, "
                              "in place of the target of 53%%")
+    parser.add_argument("--utilization-min", type=float,
+                        help="floor in percent, in place of the target of 53%%")
+    parser.add_argument("--stacked", nargs="*", default=[],
+                        help="macros that sit under another macro instead of on the north edge")
+    parser.add_argument("--link-band-below-macros", action="store_true",
+                        help="every link pin lies south of every macro keep-out")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -372,9 +414,9 @@ def main():
     floorplan = read_def(args.floorplan_def)
 
     report = Report()
-    core = check_outline(report, placed, floorplan, masters, args.utilization_max)
-    check_macros(report, placed, masters, core)
-    check_pins(report, placed, limits)
+    core = check_outline(report, placed, floorplan, masters, limits, args.utilization_max, args.utilization_min)
+    check_macros(report, placed, masters, core, args.stacked)
+    check_pins(report, placed, masters, limits, args.link_band_below_macros)
     check_routing_settings(report, args.flow, limits)
     check_scan(report, placed)
 
