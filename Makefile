@@ -45,6 +45,7 @@ LINK_BAND_SHARE ?= 0.45
 
 include tools/tools.mk
 include scripts/own_checks.mk
+include scripts/pair.mk
 
 # ------------------------------------------------------------------------------
 # Input stamps

@@ -64,11 +64,18 @@ COMPACT_VIEWS := build/views-compact
 COMPACT_KEEP  := -o $(COMPACT_BUILD)/6_final.odb -o $(COMPACT_BUILD)/6_final.def \
                  -o $(COMPACT_BUILD)/6_final.spef -o $(COMPACT_BUILD)/6_final.gds
 
-.PHONY: compact-handoff
+# Two abutted copies of the abstract are routed pin to pin, and again with
+# the east copy off the abutment pitch, which must fail.
+.PHONY: compact-handoff compact-pair-route
 compact-handoff: $(COMPACT_BUILD)/design.json
 	rm -rf $(COMPACT_VIEWS)
 	+$(COMPACT_MAKE) $(COMPACT_KEEP) VIEWS=$(COMPACT_VIEWS) VIEW_CHECKS=$(COMPACT_VIEWS)/checks \
 	    handoff check-views check-views-bad
+	+$(MAKE) --no-print-directory compact-pair-route
+
+compact-pair-route:
+	+$(MAKE) --no-print-directory VIEWS=$(COMPACT_VIEWS) PAIR_BUILD=build/pair-route/compact \
+	    pair-route pair-route-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off
