@@ -109,7 +109,7 @@ eco-signoff-bench: $(ECO_SOURCE)/design.json
 	taskset -c $(TOOL_CPUS) signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)-function
 
 eco-own-checks:
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) OWN=$(ECO_OWN) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) own-checks
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) OWN=$(ECO_OWN) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) own-checks own-checks-bad
 
 # The hand-off views of release 1.1 come from the ECO's layout.
 .PHONY: eco-handoff
