@@ -153,15 +153,18 @@ $(STAMPS)/2_floorplan.sha256: $(BUILD)/1_synth.v $(BUILD)/floorplan_plan.tcl $(B
 
 # The feed points of the IR analysis lie under the bumps of the chip above and
 # follow the outline. check-power-sources fails when the committed list is not
-# the one that the floorplan gives.
-POWER_SOURCES := signoff/hbu.power.toml
+# the one that the floorplan gives. A level that signs off one offset of the
+# chip's bump array names it in BUMP_FLAGS.
+POWER_SOURCES ?= signoff/hbu.power.toml
+BUMP_FLAGS    ?=
 
 power-sources: $(BUILD)/2_floorplan.odb
-	python3 scripts/bump_sources.py --def $(BUILD)/2_floorplan.def --output $(POWER_SOURCES)
+	python3 scripts/bump_sources.py --def $(BUILD)/2_floorplan.def $(BUMP_FLAGS) --output $(POWER_SOURCES)
 
 check-power-sources: $(BUILD)/2_floorplan.odb
-	python3 scripts/bump_sources.py --def $(BUILD)/2_floorplan.def --output $(BUILD)/hbu.power.toml
-	diff -u $(POWER_SOURCES) $(BUILD)/hbu.power.toml
+	python3 scripts/bump_sources.py --def $(BUILD)/2_floorplan.def $(BUMP_FLAGS) \
+	    --output $(BUILD)/$(notdir $(POWER_SOURCES))
+	diff -u $(POWER_SOURCES) $(BUILD)/$(notdir $(POWER_SOURCES))
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -289,7 +292,8 @@ signoff-bench:
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/hbu-function
 
 # Every stage of 1.0 is built again from the sources, then every check runs,
-# and then the same for ECO 1 on the new 1.0 layout and for speed grade 1200.
+# and then the same for ECO 1 on the new 1.0 layout, for speed grade 1200 and
+# for the compact derivative.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds final-picture module-picture check-floorplan check-power-sources
@@ -299,9 +303,11 @@ signoff:
 	$(MAKE) g1200-signoff
 	$(MAKE) compact-signoff
 
-# The release run signs off 1.0, ECO 1 and speed grade 1200 with the release
-# bars, on layouts built from the sources into an empty folder, then builds
-# the hand-off views of the ECO's layout and of the grade and checks them.
+# The release run signs off 1.0, ECO 1, speed grade 1200 and the compact
+# derivative with the release bars, on layouts built from the sources into an
+# empty folder, then builds the hand-off views of the ECO's layout, of the
+# grade and of the derivative and checks them, and gives the leakage of the
+# three.
 # Its log is build/release.log.
 release:
 	mkdir -p build
@@ -310,6 +316,7 @@ release:
 	  $(MAKE) --no-print-directory eco-handoff && \
 	  $(MAKE) --no-print-directory g1200-handoff && \
 	  $(MAKE) --no-print-directory compact-handoff && \
+	  $(MAKE) --no-print-directory eco-leakage g1200-leakage compact-leakage && \
 	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(G1200_BUILD)/6_final.def \
 	      $(COMPACT_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
 	test $${PIPESTATUS[0]} -eq 0
@@ -372,3 +379,4 @@ include scripts/view_checks.mk
 include scripts/eco.mk
 include scripts/grade.mk
 include scripts/compact.mk
+include scripts/ir_offsets.mk

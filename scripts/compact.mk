@@ -18,6 +18,12 @@ COMPACT_ARRANGEMENT := compact
 # of u_topo1 and the accumulator banks.
 COMPACT_LINK_BAND_SHARE := 0.30
 
+# Feed points of the IR analysis: the offset of the chip's bump array with
+# the highest drop of all that the copies see (doc/integration.rst,
+# Section 11.3)
+COMPACT_POWER_SOURCES := signoff/hbu_compact.power.toml
+COMPACT_BUMP_FLAGS    := --level hbu_compact --copy 8 --row 3 --worst
+
 # Hold slack kept at the SRAM inputs by the flow, in ps, as for the grade
 COMPACT_MACRO_HOLD := 20
 
@@ -32,7 +38,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL="$(ECO_RT
                MACRO_HOLD=$(COMPACT_MACRO_HOLD) MACRO_HOLD_CHECK=1 \
                SIGNOFF=$(COMPACT_SIGNOFF) OWN=$(COMPACT_OWN) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) \
                LIMITS=$(COMPACT_LIMITS) FLOORPLAN_CHECK_FLAGS="$(COMPACT_FLOORPLAN_CHECK)" \
-               BAD_FLOORPLAN=tests/cases/floorplan_compact_bad
+               BAD_FLOORPLAN=tests/cases/floorplan_compact_bad \
+               POWER_SOURCES=$(COMPACT_POWER_SOURCES) BUMP_FLAGS="$(COMPACT_BUMP_FLAGS)"
 
 .PHONY: compact-design
 

@@ -111,6 +111,10 @@ eco-signoff-bench: $(ECO_SOURCE)/design.json
 eco-own-checks:
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) OWN=$(ECO_OWN) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) own-checks own-checks-bad
 
+.PHONY: eco-leakage
+eco-leakage:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_KEEP) leakage
+
 # The hand-off views of release 1.1 come from the ECO's layout.
 .PHONY: eco-handoff
 eco-handoff:
