@@ -35,6 +35,24 @@ hbu_1200,sustained_ratio,1
 hbu_1200,synth_cells,52421
 hbu_1200,timed_endpoints,40356
 hbu_1200,wire_length_um,311445
+hbu_compact,bench_interval,2
+hbu_compact,bench_list_cycles,1075
+hbu_compact,bench_pass_cycles,3
+hbu_compact,bench_short_list_cycles,563
+hbu_compact,cell_area_um2,8028.48
+hbu_compact,core_area_um2,23599.9
+hbu_compact,die_area_um2,24306.4
+hbu_compact,excepted_endpoints,0
+hbu_compact,exceptions,2
+hbu_compact,hold_slack_ns,0.007391
+hbu_compact,list_intervals,537.5
+hbu_compact,period_ns,0.941
+hbu_compact,power_mw,55.8835
+hbu_compact,setup_slack_ns,0.019853
+hbu_compact,sustained_ratio,1
+hbu_compact,synth_cells,43806
+hbu_compact,timed_endpoints,40356
+hbu_compact,wire_length_um,291819
 hbu_eco1,bench_interval,2
 hbu_eco1,bench_list_cycles,1075
 hbu_eco1,bench_pass_cycles,3
