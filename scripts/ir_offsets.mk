@@ -45,12 +45,16 @@ ir-offsets-table:
 	$(IR_TABLE) > $(IR_OUT)/table.txt; status=$$?; cat $(IR_OUT)/table.txt; exit $$status
 
 # ------------------------------------------------------------------------------
-# Rows at copy 0, then every copy at the worst row
+# Rows at copy 0, then every copy at the worst row of each net
 # ------------------------------------------------------------------------------
+# The worst rows of VDD and VSS differ where a row swaps the checkerboard, so
+# both are run.
 ir-offsets-staged:
 	-$(MAKE) --no-print-directory ir-offsets IR_COPIES=0 IR_ROWS="$(IR_ROWS)"
-	worst=$$(python3 scripts/ir_offsets.py worst --copy 0 --def $(IR_DEF) --out $(IR_OUT) $(IR_PITCH)) && \
-	$(MAKE) --no-print-directory ir-offsets IR_COPIES="$(IR_COPIES)" IR_ROWS=$${worst#* }
+	vdd=$$(python3 scripts/ir_offsets.py worst --copy 0 --net VDD --def $(IR_DEF) --out $(IR_OUT) $(IR_PITCH)) && \
+	vss=$$(python3 scripts/ir_offsets.py worst --copy 0 --net VSS --def $(IR_DEF) --out $(IR_OUT) $(IR_PITCH)) && \
+	$(MAKE) --no-print-directory ir-offsets IR_COPIES="$(IR_COPIES)" \
+	    IR_ROWS="$$(printf '%s\n' $${vdd#* } $${vss#* } | sort -u | tr '\n' ' ')"
 
 # The feed points of the worst offset, for the level's committed power include
 ir-offsets-worst:

@@ -213,7 +213,7 @@ def table(args):
         lines.append("")
         lines.append(f"Not run: {len(left)} of {len(views)} offsets, in rows {', '.join(map(str, rows))}."
                      " Running every row at copy 0 and every copy at the worst row")
-        lines.append("assumes that the shifts west to east and south to north act apart.")
+        lines.append("of each net assumes that the shifts west to east and south to north act apart.")
 
     failed = sum(1 for entry in entries if entry["verdict"] != "pass")
     if failed:
@@ -240,7 +240,7 @@ def worst(args):
     missing = [offset_name(entry["copy"], entry["row"]) for entry in entries if len(entry["drops"]) != len(NETS)]
     if missing or not entries:
         sys.exit(f"ir_offsets: no figures for {', '.join(missing) or 'any offset'} in {args.out}")
-    _, _, copy, row, _ = worst_of(entries)["both"]
+    _, _, copy, row, _ = worst_of(entries)[args.net or "both"]
     print(copy, row)
     return 0
 
@@ -254,6 +254,7 @@ def main():
     parser.add_argument("--level", default="hbu")
     parser.add_argument("--die-pitch", type=float, nargs=2, metavar=("X", "Y"))
     parser.add_argument("--copy", type=int, help="worst among the runs of this copy only")
+    parser.add_argument("--net", choices=NETS, help="worst of this net only")
     args = parser.parse_intermixed_args()
     return {"table": table, "plan": plan, "worst": worst}[args.action](args)
 
