@@ -66,7 +66,9 @@ ir-offsets-worst:
 # Feed points, configurations and runs
 # ------------------------------------------------------------------------------
 # A run is redone when the layout, the limits, the feed points or the
-# configuration change. The layout is read, never made, from here.
+# configuration change. The layout is read, never made, from here. Each run
+# keeps its report alone, since its folders take about 0.6 GB, and 48 runs
+# filled the disk once.
 $(IR_OUT)/inputs/layout.sha256: FORCE
 	+$(call stamp,$(IR_DEF) $(filter-out $(IR_POWER),$(IR_INCLUDES)))
 
@@ -94,4 +96,5 @@ $(IR_OUT)/%/report.json: $(IR_OUT)/%.toml $(IR_OUT)/inputs/layout.sha256
 	while [ $$(awk '/^MemAvailable/ { print $$2 }' /proc/meminfo) -lt $(IR_FREE_KB) ]; do sleep 30; done; \
 	echo "$* on CPUs $$cpus"; \
 	taskset -c $$cpus signoff run $< --only ir --out $(@D) > $(IR_OUT)/$*.log 2>&1; \
-	echo "$* done: $$(tail -1 $(IR_OUT)/$*.log | cut -d " " -f 1-3)"
+	echo "$* done: $$(tail -1 $(IR_OUT)/$*.log | cut -d " " -f 1-3)"; \
+	find $(@D) -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
