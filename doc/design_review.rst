@@ -322,3 +322,81 @@ findings are listed in the table below.
      - The route stage repairs hold once more, and pads the SRAM inputs,
        with plain incremental routing.
      - sign-off hold slack at FF, and the hold margin check at the SRAM pins
+
+5  Compact derivative
+=====================
+
+The review of the derivative found the faults of rows DR-14 to DR-16. Rows
+C-1 to C-3 were found by the project in the plan of the derivative and in its
+runs (``runs/14-compact.rst``). The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-14
+     - Five bump columns at 43.2 um need 188.8 um of the 190.944 um die, so
+       the bump array of a row shifts by 18.144 um from copy to copy, and
+       only a copy whose offset falls in a window of 2.1 um sees five whole
+       columns. With copy 0 centred, copy 7 has no whole column over
+       ``u_acc1`` and ``u_acc2``, so a drop signed off on the centred pattern
+       rests on a supply that the row does not have.
+     - serious
+     - The drop is analysed at every offset that the copies of the 4 x 12
+       array see, and the worst offset is signed off (*HBU integration
+       notes*, Section 11.3). The same offsets are run once on release 1.1.
+     - sign-off's drop at all 48 offsets (worst 1.90% at copy 8 of row 3),
+       and that offset in the sign-off configuration ``hbu_compact``;
+       release 1.1 at the same offsets (worst 1.72%)
+   * - DR-15
+     - Release 1.0's placement fills the core of 442 pitches at 65.7%, and
+       443 pitches exceed the die area, while the floorplan check of ``hbu``
+       holds 53% within 0.5 points and that of the grade holds at most 65%.
+       Either form fails the derivative.
+     - serious
+     - The derivative's check holds a floor of 65% at placement, and the die
+       area goal of the limits as a cap (Section 19.2 of the specification).
+     - the floorplan check on the derivative's placement (65.62%), and the
+       die area goal in sign-off
+   * - DR-16
+     - With the pin band of ``hbu`` (45% of the die height) ``east_flit[92]``
+       to ``[127]`` face ``u_acc2`` or its keep-out, and their registers sit
+       13.5 um away at least.
+     - minor
+     - The link pins end at 30% of the die height, at 34.956 um, below every
+       keep-out (Section 19.4 of the specification).
+     - the link band line of the floorplan check
+   * - C-1
+     - The macro row of ``hbu`` with a channel of 10 um at each pin edge
+       needs 194.4 um, and the core is 188.784 um wide. Sharing a channel
+       between ``u_acc1`` and ``u_acc2`` puts two accumulate loops and 534
+       macro pins into one channel of about 10.75 um.
+     - serious
+     - The topology banks are stacked at the west edge and share the channel
+       of ``u_pos0``, so that every accumulator keeps a channel of its own
+       of 12.5 um (Section 19.3 of the specification). The shared channel was
+       not run.
+     - global route of the derivative (no overflow, tightest area 92% at the
+       south-west corner of ``u_acc1``), and the accumulate loop check
+       (+78.0 ps)
+   * - C-2
+     - On the denser layout the SRAM inputs could lose the hold slack of
+       release 1.0 (+6.3 ps at FF on the position write data).
+     - minor
+     - Each SRAM input under +20 ps after routing gets delay cells in front
+       of it alone, as in the grade.
+     - the hold margin check at the SRAM pins on the derivative's final
+       netlist (+18.3 ps)
+   * - C-3
+     - Copies of the derivative abut on a new width, and their south pins
+       must lie on the chip's tracks, as run 6 found for release 1.0.
+     - minor
+     - The die is 442 abutment pitches wide, and the trial route of two
+       abutted copies is a scripted step with a faulty case.
+     - ``make compact-pair-route`` (130 of 130 link nets pin on pin, no
+       router violation)

@@ -898,7 +898,8 @@ On the frozen core of 209.52 um each channel is 12.42 um, and the last one
 takes what snapping to the site grid leaves, so that ``u_acc2`` ends on the
 east edge of the core. The row is 84 um deep at the accumulators and 42 um
 elsewhere, which leaves a band of about 55 um south of the accumulators and
-of 97 um south of the other macros.
+of 97 um south of the other macros. The compact derivative stacks the
+topology banks at the west edge instead (Section 19.3).
 
 12.3  Logic
 -----------
@@ -1290,3 +1291,170 @@ incremental routing, and pads the SRAM inputs in the same way.
 
 The late-write flag flop is an ordinary register of the patched RTL, so it is
 swapped to a scan flop and stitched into a chain with every other flop.
+
+
+19  Compact derivative
+======================
+
+The compact derivative (level ``hbu_compact``) is the function of release 1.1
+at 941 ps at SS, 0.63 V, 100 C, in a smaller outline. The chip carries 48
+units, so every square micron of one unit is paid 48 times, and the derivative
+is placed at a utilization of at least 65% instead of 53%, which makes the die
+about 19% smaller. It is a new implementation: the outline, floorplan, macro
+placement, pins, supply analysis, placement, clock tree and routing are its
+own. The RTL, testbench, model and cases are those of release 1.1 unchanged.
+Every requirement of ``hbu`` holds for the derivative, except the utilization
+and the outline.
+
+19.1  Targets
+-------------
+
+The targets that differ from those of ``hbu``, or that the derivative adds,
+are given in the table below.
+
+=============================================  ================================
+Target                                         Compact derivative
+=============================================  ================================
+die area                                       at most 24,400 um2
+outline                                        1.5:1, width a whole number of
+                                               abutment pitches (0.432 um)
+placed utilization                             at least 65%
+ports, pin order and pin edges                 those of release 1.0, placed
+                                               anew on the new edges
+link pins                                      south of every macro keep-out,
+                                               on both edges
+static IR drop                                 2% per rail at the worst offset
+                                               of the chip's bump array
+hold slack at every SRAM input pin, FF         at least +10 ps
+late-write flag flop                           on a scan chain
+=============================================  ================================
+
+The clock, modes, port budgets (376 ps on the link ports, 50% elsewhere),
+uncertainty, macro power, layers, Vt rule, spare cells and the accumulate loop
+in one cycle are those of ``hbu``.
+
+19.2  Outline
+-------------
+
+The outline is derived from the measured area of release 1.0's placement, as
+given in the table below. Utilization is measured as for ``hbu``: placed
+standard cells, taps, spare cells and macros over the core area.
+
+=========================================================  ==================
+Item                                                       Value
+=========================================================  ==================
+placed cells, taps and spares of release 1.0               7,773 um2
+macros                                                     7,724.6 um2
+core area for 65%                                          23,843 um2
+die width, 442 abutment pitches                            190.944 um
+die height, at 1.5:1                                       127.296 um
+die area                                                   24,306.4 um2
+rows                                                       463
+core, margins of 1.08 um                                   188.784 x 125.010 um
+release 1.0's placement on this core                       65.7%
+die area at 443 pitches                                    24,416.5 um2
+=========================================================  ==================
+
+A core of 23,843 um2 at 1.5:1 with the margins of ``hbu`` needs a die of
+about 191.8 um, but the die area cap leaves 442 pitches as the widest
+outline, since 443 pitches give 24,416.5 um2. On 442 pitches the core holds
+release 1.0's placement at 65.7%, above the floor. The derivative's own
+placement fills it at 65.62% (``runs/14-compact.rst``). The margins of
+``hbu`` are kept, because a narrower margin lowers the utilization and a
+trial route of two abutted copies passes with them (Section 19.4).
+
+19.3  Macro placement
+---------------------
+
+The macro row of ``hbu`` with a channel of 10 um at every pin edge needs
+133.76 um of macros, six channels and three gaps, 194.4 um in all, and does
+not fit the core of 188.784 um. Two placements were weighed before the first
+run:
+
+* **Shared accumulator channel.** ``u_acc1`` is turned to MY and shares a
+  channel with ``u_acc2``. This gives five channels of about 10.75 um in one
+  north row, but two accumulate loops then share one channel. Each bank has
+  267 signal pins on its pin edge, so 534 pins face that channel, against 406
+  in the busiest channel of release 1.0, and the loops are the tightest
+  one-cycle paths of the block (read data at 240 ps, the forward mux and a
+  40-bit add).
+* **Stacked topology banks.** ``u_topo0`` and ``u_topo1`` are stacked in one
+  column at the west edge of the core, both in MY, so that their pins face
+  the channel of ``u_pos0``. This also gives five channels, of about 12.5 um,
+  and every accumulator keeps a channel of its own, as wide as in release
+  1.0. The topology banks carry the least traffic of the nine (one 32-bit read
+  a triplet), and the sequencer that reads them already sits in the channel
+  of ``u_pos0``, whose addresses it forms.
+
+The second placement was chosen. Its price is ``u_topo1``, which leaves the
+north row and takes 8.36 x 42 um of the west band, where the ingress and
+``hbu_control`` sit. The placement is given from west to east in the table
+below, with what sits in each channel.
+
+========  ========================  ===========  ==========  ==================================
+Order     Item                      Orientation  Width (um)  Holds
+========  ========================  ===========  ==========  ==================================
+1         ``u_topo0`` above         MY           8.36        flush with the west core edge
+          ``u_topo1``
+2         channel                                12.48       sequencer, topology and position
+                                                             writes from the ingress
+3         ``u_pos0``                R0           16.72
+4         gap                                    0.24
+5         ``u_pos1``                MY           16.72
+6         channel                                12.49       gather of the position copies
+7         ``u_pos2``                R0           16.72
+8         gap                                    0.24
+9         ``u_table``               MY           16.72
+10        channel                                12.49       table read, donor accumulate loop
+11        ``u_acc0``                R0           16.72
+12        channel                                12.49       hydrogen accumulate loop
+13        ``u_acc1``                R0           16.72
+14        channel                                12.93       acceptor accumulate loop
+15        ``u_acc2``                R0           16.72       flush with the east core edge
+total                                            188.78
+========  ========================  ===========  ==========  ==================================
+
+The stacked banks stand 0.24 um apart, on the M4 grid, for the same reason
+as the gaps between back-to-back macros. The accumulators are 84 um deep and
+end on the north edge, which leaves a band of 39.0 um of rows south of their
+keep-outs for the drain, the egress, the pass-through and the lower ends of
+the accumulate loops. The stack leaves 38.7 um south of ``u_topo1``, and the
+other macros leave 81 um. The force pipeline fills the band south of the
+position copies and the table, as in ``hbu``.
+
+19.4  Pins
+----------
+
+The ports, the pin order and the pin edges are those of release 1.0, and the
+pin script places them anew on the edges of the derivative and on its
+tracks. The link pins run from 4.0 um at a pitch of 0.240 um up to
+34.956 um, 30% of the die height. The keep-outs of ``u_topo1`` and the
+accumulator banks begin at 39.81 and 40.05 um, so no link pin faces a macro
+on either edge, and the registers behind them can sit next to the pins. With
+the band of ``hbu``, 45% of the die height, 36 east pins would face
+``u_acc2`` or its keep-out. The south pins follow the rule of ``hbu`` on the
+new width. Sign-off's frozen check holds the ports and the edge and order of
+the pins to the routed layout of release 1.0, since it compares their order
+and not their positions. A trial route of two abutted copies of the
+derivative's abstract, pin to pin, is made by ``make compact-pair-route``
+(``runs/14-compact.rst``).
+
+19.5  Layout
+------------
+
+The derivative uses the stage scripts of ``hbu`` with its own variables
+(``scripts/compact.mk``): the die width, the macro placement, the link pin
+band and the hold target at the SRAM inputs of the grade (Section 18.2),
+with the functional constraints of ``hbu`` unchanged. The power grid is that
+of ``hbu`` on the new core. The spare cells and decaps follow the rules of
+``hbu``, which give 65 spare groups of 9 cells on a 17.0 um grid and 3,554
+decaps of 616.6 um2. Synthesis maps to LVT and RVT, and no SLVT cell is
+used.
+
+The chip's bump array runs across each row of units, so a copy of the
+derivative sees the bumps at an offset that moves by 18.144 um from copy to
+copy along a row and by 35.696 um from row to row. The static drop is
+analysed at every offset that the copies of the 4 x 12 array see, and the
+worst one is signed off. Of the 48 offsets, copy 8 of row 3 gives the highest
+drop, 1.90% on VSS, in the north-west corner beside the stacked topology
+banks (*HBU integration notes*, Section 11.3).
