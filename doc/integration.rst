@@ -222,7 +222,9 @@ The outer bumps end 11.44 um inside the west and east edges and 16.76 um
 inside the south and north edges. The block is 4.9 bump pitches wide, so a
 bump array of this pitch across the row shifts by 4.32 um against the straps
 from one copy to the next. Where the chip's bumps differ from the pattern
-above, the drop must be analysed again with the chip's positions.
+above, the drop must be analysed again with the chip's positions. The drop
+at every offset that the copies of a 4 x 12 array see is given in
+Section 11.3, for release 1.1 and for the compact derivative.
 
 5.2  Drop and power
 -------------------
@@ -549,7 +551,11 @@ leakage of the standard cells, TT    88.7 uW (release 1.1: 24.7 uW)
 ===================================  ==========================================
 
 The leakage is the sum over the cells in sign-off's power run, and 67.3 uW of
-it is in the SLVT cells. Leakage at SS is several times that at TT.
+it is in the SLVT cells. ``make leakage``, which sums the timer's leakage of
+every cell at one corner with the default state of its inputs, gives 64.2 uW
+at TT and 481.5 uW at SS for the grade (275.1 uW of it in SLVT), against
+20.2 and 214.6 uW for release 1.1. Its figure at TT lies below sign-off's,
+whose states come from the workload run.
 
 10.3  Scan and spare cells
 --------------------------
@@ -595,3 +601,217 @@ order, direction, use, layer and rectangles.
 
 The layout behind them is ``build/g1200/6_final.def``, SHA-256
 ``9bde32d9329249557fd9162bf17aef96aaf46b9c1a46a008226e7c77c7b0b913``.
+
+
+11  Compact derivative
+======================
+
+The compact derivative (level ``hbu_compact``) is the function of release 1.1
+at 941 ps in a smaller outline (*HBU specification*, Section 19). It keeps the
+ports, pin order and pin edges of release 1.0, but its outline and pin
+positions are its own, so it does not drop into the slot of release 1.0: a
+row is made of copies of one release or of the other. The clock, budgets,
+scan and spare cells follow Sections 4, 6 and 7 with the figures of this
+section. The figures are sign-off's and the view checks' from the release run
+of release 1.3 (``runs/15-release-1.3.rst``).
+
+11.1  Outline and pins
+----------------------
+
+The block is a rectangle of 190.944 by 127.296 um (1.5:1, 442 abutment
+pitches, 24,306.4 um2), with its origin at the south-west corner. Every metal
+layer from M1 to M9 is used inside the outline, and the abstract blocks each
+of them over the whole block. The signal pins are placed as given in the
+table below, with shapes as in Section 2.2.
+
+==============================================  ======  =====  ==================================
+Pins                                            Edge    Layer  Position (um)
+==============================================  ======  =====  ==================================
+``west_credit``, ``east_credit``                west,   M4     y = 3.996
+                                                east
+``west_valid``, ``east_valid``                  west,   M4     y = 4.236
+                                                east
+``west_flit[i]``, ``east_flit[i]``              west,   M4     y = 4.476 + 0.240 i, up to 34.956
+                                                east
+``scan_in[i]``                                  south   M5     x = 6.732 (i = 0) to 183.708 (i = 15)
+``scan_out[i]``                                 south   M5     0.48 east of ``scan_in[i]``
+``rst_n``                                       south   M5     x = 93.564
+``unit_id[k]``                                  south   M5     x = 94.044 + 0.48 k
+``clk``                                         south   M5     x = 96.924
+``scan_en``                                     south   M5     x = 97.404
+==============================================  ======  =====  ==================================
+
+The west pins lie at x = 0 and the east pins at x = 190.944. The pin order
+and edges equal those of release 1.0, which sign-off's frozen check compares
+(``ports`` and ``pin_order`` against the routed 1.0 layout). Every link pin
+lies below the keep-outs of the macros, which begin at y = 39.81 um. The scan
+pins of chain i sit at the middle of the i-th sixteenth of the core, about
+11.8 um apart, on the M5 tracks. A trial
+route of two abutted copies of the abstract joined all 130 link nets pin on
+pin and routed the south nets with no violation (``make compact-pair-route``).
+The trial fed the south pins from a strip below the row. Where rows of the
+chip abut north to south with no channel between them, the top must reach
+the south pins in another way.
+
+VDD and VSS are M9 straps 2 um wide, from y = 1.071 to y = 126.099 um, VSS at
+x = 2.70 + 6.48 k and VDD at x = 5.94 + 6.48 k (k = 0 to 28).
+
+11.2  Clock and budgets
+-----------------------
+
+The derivative is closed against the budgets of Section 4.1: 941 ps, 376 ps
+outside on every link input and output, and 50% of the period on every other
+port, counted from the mean clock arrival at its registers. The port skew at
+the port registers is 10.5 ps at SS (limit 30 ps). The mean clock arrival at
+the registers is 229.3 ps at SS, 169.0 ps at TT and 134.4 ps at FF without a
+driver on ``clk``, and 252.4, 183.2 and 143.7 ps with ``BUFx4_ASAP7_75t_L``,
+against 253.4 ps at SS for release 1.1.
+
+The link between two abutted copies was timed flat from ``hbu.v`` and
+``hbu.spef`` at 941 ps, as for the grade (Section 10.1). The worst slacks are
+given in the table below.
+
+======  ===========================  ==========================  ===================  ==================
+Corner  Flit and valid, setup (ps)   Flit and valid, hold (ps)   Credit, setup (ps)   Credit, hold (ps)
+======  ===========================  ==========================  ===================  ==================
+SS      503.4                        138.1                       492.9                262.3
+TT      639.1                        93.8                        631.1                169.2
+FF      712.1                        66.2                        709.6                118.8
+======  ===========================  ==========================  ===================  ==================
+
+11.3  Bumps and drop
+--------------------
+
+The chip's bumps (16 um, on a pitch of 43.2 by 45.8 um, VDD and VSS in a
+checkerboard) form one array across each row of units. The derivative is
+190.944 um wide, 4.42 bump pitches, so the array shifts against the straps
+by 18.144 um from one copy to the next, and by 35.696 um from one row to the
+next. No fixed pattern of bumps lies on every copy, so the static drop was
+analysed at the offset of each of the 48 copies, with the array centred on
+copy 0 of row 0 as in Section 5.1. A bump cut by a die edge feeds the straps
+of each copy under its part inside that copy. The drop of VDD at each copy
+(west to east from 0) and row (south to north from 0) is given in the table
+below, in percent of the 0.7 V supply.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     0.913  1.528  1.078  1.096  0.979  0.839  1.448  1.058  0.931  0.964  0.862  1.298
+1     0.923  1.044  0.939  1.580  1.211  0.930  0.984  0.903  1.468  1.057  0.854  0.958
+2     0.797  1.136  0.848  1.341  0.915  0.805  1.019  0.795  1.178  0.877  0.796  0.887
+3     1.056  1.807  1.304  1.219  1.122  0.970  1.759  1.294  1.071  1.101  1.027  1.605
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The drop of VSS is given in the table below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     1.099  0.878  1.000  0.870  1.306  0.998  0.942  0.972  1.692  1.242  1.054  0.986
+1     0.914  1.363  1.045  0.823  0.897  0.858  1.236  0.988  1.048  0.904  0.825  1.221
+2     0.963  1.202  0.943  0.940  0.997  0.928  1.041  0.886  1.384  1.042  1.045  1.073
+3     1.274  0.962  1.075  1.009  1.535  1.144  1.023  1.062  1.899  1.430  1.190  1.075
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The worst offset is that of copy 8 of row 3, with 1.899% (13.3 mV) on VSS in
+the north-west corner, and its feed points are those that sign-off checks
+(``signoff/hbu_compact.power.toml``). There the block leaves 0.10% of the 2%
+to the chip's grid on VSS, and 0.93% on VDD. At the centred pattern the drop
+is 1.10%. The figures rest on the macro power of Section 5.2 and are
+estimates. Where the chip's bump array is placed otherwise against the row,
+the offsets change and the drop must be analysed again.
+
+Release 1.1 is 4.9 bump pitches wide and 3.08 high, so the array shifts by
+4.32 um from one of its copies to the next and by 3.72 um from row to row,
+and the drop of Section 5.2 holds for copy 0 of row 0 alone. The same 48
+offsets were run once on the layout of release 1.1. The drop of VDD is given
+in the table below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     0.767  1.282  0.833  1.359  0.890  1.569  0.894  0.881  1.085  0.778  1.149  0.762
+1     1.232  0.827  1.376  0.942  1.618  1.055  1.020  1.063  0.945  1.131  0.836  1.370
+2     0.830  1.383  0.892  1.470  0.944  1.670  0.948  0.944  1.163  0.843  1.243  0.822
+3     1.329  0.891  1.465  0.998  1.722  1.113  1.102  1.143  1.011  1.210  0.902  1.468
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The drop of VSS is given in the table below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     1.265  0.947  1.340  0.945  1.525  0.919  0.946  1.097  0.897  1.150  0.942  1.270
+1     0.930  1.290  0.921  1.506  0.978  0.970  1.014  0.933  1.076  0.911  1.286  0.936
+2     1.399  0.999  1.491  0.997  1.661  0.992  1.009  1.205  0.953  1.278  0.992  1.394
+3     0.980  1.388  0.972  1.630  1.054  1.070  1.105  1.006  1.162  0.966  1.392  0.986
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The worst offset of release 1.1 is copy 4 of row 3, with 1.722% (12.1 mV) on
+VDD, and VSS is worst at copy 4 of row 2 with 1.661%. Every offset stays
+within the 2% of the specification, but a copy of release 1.1 can leave as
+little as 0.28% of it to the chip's grid on VDD and 0.34% on VSS, where the
+centred pattern of Section 5.2 leaves 1.23% and 0.73%.
+Copies 0 and 10 see the same shift with the nets swapped.
+
+11.4  Power, scan and spare cells
+---------------------------------
+
+The power and leakage of the derivative are given in the table below,
+beside those of release 1.1 and speed grade 1200.
+
+=====================================  ===========  ===========  ===========
+Item                                   Derivative   Release 1.1  Grade 1200
+=====================================  ===========  ===========  ===========
+power at TT on the workload (mW)       55.9         56.2         64.7
+of which the SRAM macros (mW)          44.2         44.2         49.8
+cell leakage at TT, sign-off (uW)      24.2         24.7         88.7
+cell leakage at TT, make leakage (uW)  20.0         20.2         64.2
+cell leakage at SS, make leakage (uW)  212.5        214.6        481.5
+wire length (um)                       291,819      296,455      311,445
+48 copies at TT (W)                    2.68         2.70         3.11
+=====================================  ===========  ===========  ===========
+
+Sign-off sums the leakage over the states of the workload run, and
+``make leakage`` takes the timer's default state of each input, which gives
+less at TT. The derivative has no SLVT cell. Its scan chains are 16 of 597 to
+598 flops, in the pin order of Section 6 at the positions of Section 11.1,
+with the late-write flag flop on a chain, and they differ from those of
+release 1.0 in their members, so test patterns must be generated for the
+derivative. It holds 65 groups of spare cells of the kinds of Section 7, on a
+17.0 um grid (585 cells).
+
+11.5  Views
+-----------
+
+``make compact-handoff`` writes the views of the derivative to
+``build/views-compact`` from the layout in ``build/compact``, with the
+sessions and checks of Section 8 (the abstract against the layout, the SS, TT
+and FF models against flat timing, and the netlists' ports against the RTL).
+The abstract is not compared with that of release 1.0, since its pin
+positions are its own, and the frozen check of sign-off holds its ports and
+pin order instead. The target then routes two abutted copies of the abstract
+(Section 11.1). The views and their checksums are given in the table below.
+
+================  ==========  ================================================================
+File              Bytes       SHA-256
+================  ==========  ================================================================
+``hbu.gds``       69,232,038  ``e9467159a952e852a04cb0c46f1f30e923b8be8352bc5a1c8adbf33d07946456``
+``hbu.spef``      48,108,217  ``c666b2275e32cad5a6a0a014837517fd2614c6c2dcb49faa93989416918c15eb``
+``hbu.lef``       49,744      ``934ba95923bdd4602eb7ee45f92a206f7c0602d4be2bb8758fc7911bedccd7f4``
+``hbu.v``         6,404,130   ``1fec6f4ee61005dfe0a801ca8d9af4e672ef7bf48d35411ccb6292e244647c40``
+``hbu_pg.v``      20,730,562  ``d0cf4327ce8c20138851f7b8383cce1a83540f9e07f63e54916b7d38e85bac92``
+``hbu.sdc``       138,415     ``4cb2204b3243e09122d9d3505c584101240dd6106e9e3dde6d38b24d8514898c``
+``hbu_ss.lib``    854,343     ``a945fe65c87e0a562f795af5fded146d6f1266fa64d2baf56413790fc14da69c``
+``hbu_tt.lib``    850,882     ``c9891281153e16d797fc0c6976429bad47fa625310b7df13ff1d9fd3f9f34452``
+``hbu_ff.lib``    858,229     ``33f5e4261e60e99a85ec7384200e2695c97dd920c877126321a55ae394d2fd67``
+================  ==========  ================================================================
+
+Every port class of the SS, TT and FF models agreed with flat timing within
+3 ps or 0.5% on every bit (57 of 57 comparisons), the abstract's 301 signal
+pins lie on their tracks with every west link pin facing its east partner, and
+the netlists' ports agree with the RTL. The GDS carries the time it was
+written, so its checksum changes from build to build.
+
+The layout behind them is ``build/compact/6_final.def``, SHA-256
+``87628d28be92edce3382a92702d4a6e1fa2fe2077e6484d4860fa5c007af4dc8``.

@@ -27,13 +27,16 @@ Run   Stage reached               Commit       WNS (ps)  TNS (ps)  Hold      Ove
 12    grade 1200, sign-off        ``631b4d7``  +27.1     0         +9.5      0         0      62,117      9,208.9
 13    release 1.2                 ``ffcbe33``  +27.1     0         +9.5      0         0      62,117      9,208.9
 14    derivative, sign-off        ``f5144c2``  +19.9     0         +7.4      0         0      50,729      8,028.5
+15    release 1.3                 ``b2d114e``  +19.9     0         +7.4      0         0      50,729      8,028.5
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 
 Runs 10 and 11 are ECO 1, whose figures are those of its configuration
 ``hbu_eco1``. Runs 12 and 13 give the figures of speed grade 1200
 (configuration ``hbu_1200``) at 833 ps, and run 13 signs off ``hbu`` and
 ``hbu_eco1`` again with the figures of run 11. Run 14 gives the figures of the
-compact derivative (configuration ``hbu_compact``) at 941 ps. Area is the standard-cell area
+compact derivative (configuration ``hbu_compact``) at 941 ps, and run 15
+signs off ``hbu``, ``hbu_eco1`` and ``hbu_1200`` again with the figures of
+runs 11 and 13. Area is the standard-cell area
 in um2. Hold of run 2 is taken with an ideal clock before any hold repair.
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout,
 hold at the fast corner, and DRC counts the deck's violations beyond the stock
@@ -55,3 +58,4 @@ Records:
 * ``12-grade-1200.rst``: speed grade 1200, six attempts, slack histograms, SIGNOFF PASS of ``hbu_1200``
 * ``13-release-1.2.rst``: release run of 1.2, SIGNOFF PASS of all three levels with ``--release``, views of ECO 1 and of the grade, rebuild by content
 * ``14-compact.rst``: compact derivative, stacked topology banks, drop at all 48 offsets of the bump array, trial route of two copies, SIGNOFF PASS of ``hbu_compact``
+* ``15-release-1.3.rst``: release run of 1.3, SIGNOFF PASS of all four levels with ``--release``, views of ECO 1, the grade and the derivative, leakage at TT and SS

@@ -9,7 +9,9 @@ one force flit per bead east at the end of each time step. The unit is
 hardened as one flat ASAP7 macro, level and top module `hbu`, at 1.0625 GHz
 (941 ps) at SS, 0.63 V, 100 C, and the chip abuts 48 copies in four rows of 12.
 Speed grade 1200, level `hbu_1200`, is the same unit at 1.2 GHz (833 ps) in
-the same outline and pins.
+the same outline and pins. The compact derivative, level `hbu_compact`, is the
+same unit at 941 ps in a die of 190.944 x 127.296 um, 19% smaller, placed at
+65% utilization.
 
 ![Routed layout of hbu](doc/figures/hbu_routed.png)
 
@@ -19,11 +21,14 @@ in the southern part of the west and east edges, and clock, reset and scan
 pins on the south edge. `doc/figures/hbu_eco1_changes.png` marks the spare
 cells and the rerouted nets of ECO 1, and `doc/figures/hbu_placed_modules.png`
 shows the placement coloured by module. `doc/figures/hbu_1200_routed.png` shows
-the routed layout of speed grade 1200, with the same macro row and pins.
+the routed layout of speed grade 1200, with the same macro row and pins, and
+`doc/figures/hbu_compact_routed.png` and
+`doc/figures/hbu_compact_placed_modules.png` those of the compact derivative,
+with the topology banks stacked at the west edge.
 
 ## Status
 
-This is release 1.2. It holds two levels:
+This is release 1.3. It holds three levels:
 
 - `hbu`, release 1.1 as released: release 1.0 with ECO 1, which reports a
   position, topology or table write during COMPUTE in bit 106 of the status
@@ -36,23 +41,68 @@ This is release 1.2. It holds two levels:
   (1.2 GHz) at SS, placed and routed anew in the outline, pins and pin order
   of release 1.0, with SLVT on 8.1% of the cells (`doc/specification.rst`,
   Section 18). It drops into the same slot of a row.
+- `hbu_compact`, the compact derivative: the function of release 1.1 at
+  941 ps, placed and routed anew at 65.62% utilization in a die of
+  190.944 x 127.296 um (24,306 um2, release 1.0: 29,872 um2), with the ports
+  and pin order of release 1.0 on its own pin positions
+  (`doc/specification.rst`, Section 19). A row is made of copies of one
+  outline or the other.
 
-`make release` on a clean checkout of commit `ffcbe33`, into an empty
-build folder, in 61 minutes, rebuilt the 1.0 layout unchanged (final DEF
+`make release` on a clean checkout of commit `b2d114e`, into an empty
+build folder, in 78 minutes, rebuilt the 1.0 layout unchanged (final DEF
 SHA-256 `8e7ee8ca...`), ran ECO 1 on it (`f9e3a0c3...`, as in release 1.1),
-built the grade (`9bde32d9...`), and printed, with `--release`:
+built the grade (`9bde32d9...`, as in release 1.2) and the derivative
+(`87628d28...`), and printed, with `--release`:
 
     SIGNOFF PASS hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hbu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The project's own checks passed on all three final netlists and rejected
-their faulty inputs, and the hand-off views of ECO 1 and of the grade passed
-their checks (`runs/13-release-1.2.rst`). No item is pending: `tb/pending` is
-empty. Every figure below comes from that run unless the row says so.
+The project's own checks passed on all four final netlists and rejected
+their faulty inputs, the hand-off views of ECO 1, the grade and the
+derivative passed their checks, and two abutted copies of the derivative
+routed pin to pin (`runs/15-release-1.3.rst`). No item is pending:
+`tb/pending` is empty. Every figure of the derivative below comes from that
+run, but for the drop at the bump offsets, which comes from run 14 on the
+same final DEF (`runs/14-compact.rst`). The commits after `b2d114e` change
+the documents and the drop runs at the bump offsets (`scripts/ir_offsets.mk`),
+which `make release` does not run.
+
+The targets of the derivative are given in the table below, beside the
+figures of release 1.1 where they differ.
+
+| Target | Limit, derivative | Measured, derivative | Release 1.1 |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +19.9 ps (TT +253.6, FF +332.6) | +20.1 ps |
+| Setup in shift, 10 ns | slack >= 0 | +4,704 ps at SS | +4,665 ps |
+| Hold at SS, TT, FF | slack >= 0 | +18.6, +12.7, +7.4 ps | +23.6, +13.9, +6.3 ps |
+| Hold at every SRAM input, FF | at least +10 ps | +18.3 ps, 0 of 770 timed inputs under the bar (24 more tied) | +6.3 ps |
+| Link port budgets | 376 ps in and out | met | met |
+| Link between two abutted copies, flat | slack >= 0 | setup +492.9 ps at SS, hold +66.2 ps at FF | +426.4, +81.4 ps |
+| Port skew at port registers | 5% or 30 ps of the mean | 10.5 ps | 10.7 ps |
+| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst +78.0 ps | +89.2 ps |
+| Die area, outline | at most 24,400 um2, 1.5:1 on the abutment pitch | 190.944 x 127.296 um, 24,306.4 um2 (442 pitches) | 211.68 x 141.12 um, 29,872.3 um2 |
+| Placed utilization | at least 65% | 65.62% placed, 67.2% final | 53.30% placed |
+| Ports, pin order, pin edges | those of release 1.0 | equal (frozen check of ports and pin order against the 1.0 DEF) | 1.0's |
+| Link pins | south of every macro keep-out | up to y = 34.956 um, keep-outs from 39.81 um | 36 east pins beside `u_acc2` at this height |
+| Two abutted copies routed pin to pin | no violation | 130 of 130 link nets pin on pin, 0 router violations | run 6 |
+| Static IR drop per rail | 2% at the worst bump offset, macros at 3.0, 1.6, 0.9 mW | 1.90% VSS, 1.07% VDD at the worst of the 48 offsets (copy 8 of row 3, run 14); 1.10% centred (estimate) | 1.27% VSS, 0.77% VDD centred; 1.72% VDD, 1.66% VSS at the worst of the 48 offsets |
+| SLVT share of cells | at most 25% | 0% | 0% |
+| Placed cells | about 50,000 | 50,729 final, 585 of them spare | 51,667, 558 spare |
+| Wire length | none | 291,819 um | 296,455 um |
+| Power at TT, workload | none | 55.9 mW, 44.2 mW in macros (estimate) | 56.2 mW, 44.2 mW |
+| Leakage of the cells, TT and SS | none | 24.2 uW at TT in sign-off's power run; 20.0 uW at TT and 212.5 uW at SS by `make leakage` | 24.7 uW; 20.2 and 214.6 uW |
+| Workload list, sustained rate, pass-through, interval | as for `hbu` | 1,075 cycles, 1.0, 3 cycles, 2 | the same |
+| DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) | the same |
+| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, the flag flop on a chain | flag flop on no chain |
+| Testbench coverage, mutants | as for `hbu` | 99.4% and 98.7%, 30 of 30 and 20 of 20 | the same |
+| Hand-off views | checked against the layout | LEF, SS, TT and FF models (57 of 57 comparisons), netlist ports: pass; two abutted copies routed pin to pin | pass |
 
 The targets of the grade are given in the table below, beside the figures of
-release 1.1 where they differ.
+release 1.1 where they differ, from the release run of 1.2
+(`runs/13-release-1.2.rst`). The release run of 1.3 signed the grade off
+again with the same final DEF and figures.
 
 | Target | Limit, grade 1200 | Measured, grade 1200 | Release 1.1 |
 |---|---|---|---|
@@ -71,6 +121,7 @@ release 1.1 where they differ.
 | Static IR drop per rail | 2%, macros at 3.39, 1.81, 1.02 mW | 1.43% VSS, 1.06% VDD (estimate) | 1.27%, 0.77% |
 | Power at TT, workload | none | 64.7 mW, 49.8 mW in macros (estimate) | 56.2 mW, 44.2 mW |
 | Leakage of the cells at TT | none | 88.7 uW, 67.3 uW of it in SLVT, summed over sign-off's power run (estimate) | 24.7 uW |
+| Leakage of the cells at TT and SS, `make leakage` | none | 64.2 and 481.5 uW, 275.1 uW at SS in SLVT (release run of 1.3) | 20.2 and 214.6 uW |
 | Workload list, sustained rate, pass-through, interval | as for `hbu` | 1,075 cycles, 1.0, 3 cycles, 2 | the same |
 | DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) | the same |
 | Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, the flag flop on a chain | flag flop on no chain |
@@ -78,8 +129,8 @@ release 1.1 where they differ.
 | Hand-off views | checked against the layout | LEF, SS, TT and FF models, netlist ports, pins against 1.0's abstract: pass | pass |
 
 The figures of release 1.1 are given in the table below, from its own release
-run (`runs/11-release-1.1.rst`). The release run of 1.2 signed it off again
-with the same final DEFs and figures.
+run (`runs/11-release-1.1.rst`). The release runs of 1.2 and 1.3 signed it off
+again with the same final DEFs and figures.
 
 | Target | Limit | Measured, release 1.1 |
 |---|---|---|
@@ -133,8 +184,20 @@ Open, or resting on estimates:
   (`doc/design_review.rst`, G-6). The same repair does nothing for setup at
   that stage.
 - The grade is placed anew, so its scan chains hold other flops than those of
-  release 1.0, and test patterns must be generated for it. Its leakage at SS
-  was not computed.
+  release 1.0, and test patterns must be generated for it. The same holds for
+  the derivative.
+- The derivative's drop at its worst bump offset, 1.90% on VSS, leaves
+  0.10% of the 2% to the chip's grid above such a copy
+  (`doc/integration.rst`, Section 11.3). The offsets assume the chip's bump
+  array centred on copy 0 of row 0 and rows that abut north to south.
+- The trial route of two abutted copies of the derivative reached the south
+  pins from a strip below the row. With rows abutting north to south and no
+  channel between them, the top must reach those pins in another way.
+- The derivative's macro placement with a shared accumulator channel was
+  weighed and not run, so the congestion of two accumulate loops in one
+  channel is not measured (`doc/design_review.rst`, C-1).
+- `scripts/ir_offsets.py` was shown to fail on a report without a figure and
+  on a missing report by hand. That faulty input is not a committed case.
 - The port skew of every level is sign-off's figure from its clock check. The
   project has no script of its own for it.
 - The hold check at the SRAM pins accepts sign-off's FF parasitics when the
@@ -160,8 +223,9 @@ Open, or resting on estimates:
 ## Use
 
 The project needs the installed `signoff` command (the sign-off, configured in
-`signoff/hbu.toml` for release 1.0, `signoff/hbu_eco1.toml` for ECO 1 and
-`signoff/hbu_1200.toml` for speed grade 1200),
+`signoff/hbu.toml` for release 1.0, `signoff/hbu_eco1.toml` for ECO 1,
+`signoff/hbu_1200.toml` for speed grade 1200 and `signoff/hbu_compact.toml`
+for the compact derivative),
 OpenROAD, KLayout, Verilator, GNU patch, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and
 equivalence tools, with their versions and the step that each runs, are listed
@@ -177,26 +241,33 @@ It runs the testbench in sign-off for release 1.0 (`lock`, `design`, `bench`,
 placed netlist with the RTL, `signoff run --early` on the placed DEF, the
 floorplan and scan check (also on a bad floorplan, which it must reject), a
 check that the committed IR feed points are those that the floorplan gives,
-and for the grade `lock` and `design` and its flow through placement with
-`signoff run --early`.
+and for the grade and for the compact derivative `lock` and `design`, their
+flow through placement with `signoff run --early`, equivalence of their placed
+netlists, their floorplan checks and feed points (for the derivative also on
+its bad floorplan).
 
 `make signoff` rebuilds release 1.0 from an empty build folder to GDS and
 signs it off, then applies the patches of `eco/` to a copy in `build/eco1/src`,
 synthesizes the patched RTL, runs the ECO script `eco/eco1.tcl` on the routed
 1.0 database, merges its GDS, proves it equal to the patched RTL and signs it
-off, and then builds speed grade 1200 from the same patched copy in
-`build/g1200` and signs it off (about 60 minutes in all, up to 36 GB of
-memory). After each sign-off it runs the project's own checks of that final
-netlist (scan shift through every chain, four-state reset, the one-cycle
-accumulate loop, SLVT share, and for the grade the hold margin at the SRAM
-pins), and for 1.0 and the grade shows that each rejects its faulty input.
-Sign-off's reports go to
-`build/signoff/hbu`, `build/signoff/hbu_eco1` and `build/signoff/hbu_1200`.
+off, and then builds speed grade 1200 and the compact derivative from the same
+patched copy in `build/g1200` and `build/compact` and signs them off (about 80
+minutes in all, up to 36 GB of memory). After each sign-off it runs the
+project's own checks of that final netlist (scan shift through every chain,
+four-state reset, the one-cycle accumulate loop, SLVT share, and for the grade
+and the derivative the hold margin at the SRAM pins), and shows that each
+rejects its faulty input. Sign-off's reports go to `build/signoff/hbu`,
+`build/signoff/hbu_eco1`, `build/signoff/hbu_1200` and
+`build/signoff/hbu_compact`.
 Other targets are `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `picture`, `final-picture`, `module-picture`, `eco-source`,
 `eco-synth`, `eco`, `eco-gds`, `eco-picture`, `eco-equivalence`,
-`power-sources`, `worst-paths`, `equivalence`, `early` and `clean`. Any of
-them runs on the grade as `make g1200-TARGET`, and `make
+`power-sources`, `worst-paths`, `equivalence`, `early`, `leakage` (leakage by
+Vt at TT and SS) and `clean`. Any of them runs on the grade as
+`make g1200-TARGET` and on the derivative as `make compact-TARGET`,
+`make compact-pair-route` routes two abutted copies of the derivative's
+abstract pin to pin, `make ir-offsets IR_LEVEL=hbu_compact` runs sign-off's
+drop at every offset of the chip's bump array, and `make
 g1200-slack-histograms` writes the setup slack histograms of the grade's
 stages.
 
@@ -206,12 +277,15 @@ supplies, SPEF and the SDC of the port budgets, with a manifest of sizes and
 checksums. `make check-views` holds the abstract, the three models and the
 netlists' ports to the final layout and the RTL, and `make check-views-bad`
 shows that each check rejects a faulty view. `make eco-handoff` builds the
-views of release 1.1 from the ECO layout, and `make g1200-handoff` those of
+views of release 1.1 from the ECO layout, `make g1200-handoff` those of
 the grade into `build/views-g1200`, where the abstract's pins are also held to
-the abstract of release 1.0. `make release` runs `make signoff` with the
-release bars of the sign-off command, then builds and checks the views of
-ECO 1 and of the grade, and logs all of it to `build/release.log`.
-`doc/integration.rst` gives the integration notes, Section 10 for the grade.
+the abstract of release 1.0, and `make compact-handoff` those of the
+derivative into `build/views-compact`, with the trial route of two abutted
+copies. `make release` runs `make signoff` with the release bars of the
+sign-off command, then builds and checks the views of ECO 1, of the grade and
+of the derivative, and logs all of it to `build/release.log`.
+`doc/integration.rst` gives the integration notes, Section 10 for the grade and
+Section 11 for the derivative.
 
 ## Contents
 
@@ -228,5 +302,5 @@ ECO 1 and of the grade, and logs all of it to `build/release.log`.
 | `flow/` | floorplan, pins, power grid, scan, spares, placement, decaps, routing, pictures and views |
 | `scripts/` | floorplan check, own checks of the final netlist, view checks, feed points, hand-off and ECO targets |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of 1.0, ECO 1 and speed grade 1200, locked limits, IR feed points |
+| `signoff/` | sign-off configurations of 1.0, ECO 1, speed grade 1200 and the compact derivative, locked limits, IR feed points |
 | `runs/` | table and records of the runs |
