@@ -70,7 +70,17 @@ set_dont_touch [get_cells -hierarchical *u_cell]
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-synthesize -effort medium -stages $out/synth_stages
+# A level may put a price on power (SYNTH_POWER, the percent of area that 1%
+# of power is worth), judged on a dump of the ports on the workload run
+# (SYNTH_ACTIVITY, with its scope SYNTH_ACTIVITY_SCOPE). The register banks
+# keep the clock gates of the RTL alone, so none is inferred.
+set power_options {}
+if {[info exists env(SYNTH_POWER)] && $env(SYNTH_POWER) ne ""} {
+    read_activity -scope $env(SYNTH_ACTIVITY_SCOPE) $env(SYNTH_ACTIVITY)
+    set_clock_gating -off
+    set power_options [list -power $env(SYNTH_POWER)]
+}
+synthesize -effort medium -stages $out/synth_stages {*}$power_options
 
 write_netlist $out/1_synth.v
 report_results               > $out/synth_results.txt

@@ -11,9 +11,21 @@ TOOL_CPUS      ?= 0-7
 # ------------------------------------------------------------------------------
 define run_synthesis
 SYNTH_DIR=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SDC_FUNC) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_POWER=$(SYNTH_POWER) SYNTH_ACTIVITY=$(SYNTH_ACTIVITY) SYNTH_ACTIVITY_SCOPE=$(SYNTH_ACTIVITY_SCOPE) \
 	RTL_FILES="$(RTL)" \
 	taskset -c $(TOOL_CPUS) gatesyn tools/synth.tcl > $(BUILD)/1_synth.log 2>&1 \
 	|| { tail -20 $(BUILD)/1_synth.log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Dump of the ports on the workload run
+# ------------------------------------------------------------------------------
+# $(1) is the folder with files.f, which also takes the log, and $(2) the dump.
+define run_port_dump
+cd $(1) && taskset -c $(OWN_CPUS) poppy sim -nospecify --timescale 1ns/1ps --threads 4 -f files.f \
+	--top hbu_port_dump +test=workload +period_ns=$(PORT_DUMP_PERIOD) +cases=$(CURDIR)/$(PORT_DUMP_CASES) \
+	+vcd=$(abspath $(2)) > simulation.log 2>&1 || { tail -20 simulation.log; exit 1; }
+grep -q '^BENCH PASS' $(1)/simulation.log || { tail -20 $(1)/simulation.log; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
@@ -22,7 +34,8 @@ endef
 # $(1) is the stage script in flow/, which also names the log.
 define run_layout
 BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_VTS="$(VTS)" FLOW_DONT_USE="$(DONT_USE)" \
-	FLOW_MACRO_HOLD=$(MACRO_HOLD) \
+	FLOW_MACRO_HOLD=$(MACRO_HOLD) FLOW_CTS_MAX_SLEW=$(CTS_MAX_SLEW) FLOW_CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+	FLOW_OPT_CONFIG="$(OPT_CONFIG)" \
 	taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1).log; exit 1; }
 endef
