@@ -23,6 +23,17 @@ SYNTH_VTS ?= $(VTS)
 DONT_USE ?=
 # Hold slack that the clock tree stage keeps at every SRAM input, in ps (empty: none beyond repair)
 MACRO_HOLD ?=
+# Slew that the clock tree aims at on register clock pins at SS and its limit on
+# skew, in ps (empty: 60 and 25), and options of set_opt_config for every layout
+# stage (empty: none)
+CTS_MAX_SLEW ?=
+CTS_MAX_SKEW ?=
+OPT_CONFIG ?=
+# Price of power in synthesis (percent of area that 1% of power is worth), and
+# the dump of the ports on the workload by which it is judged (empty: none)
+SYNTH_POWER ?=
+SYNTH_ACTIVITY ?=
+SYNTH_ACTIVITY_SCOPE ?=
 LEFS     := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
             $(if $(filter SLVT,$(VTS)),$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef) \
             $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
@@ -119,7 +130,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha256 | $(BUILD)
 	$(run_synthesis)
 
 $(STAMPS)/1_synth.sha256: FORCE
-	+$(call stamp,$(RTL) $(SDC_ALL) $(SDC_HELPER) tools/synth.tcl $(SYNTH_KIT),,run_synthesis)
+	+$(call stamp,$(RTL) $(SDC_ALL) $(SDC_HELPER) tools/synth.tcl $(SYNTH_KIT) $(SYNTH_ACTIVITY),,run_synthesis)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -292,8 +303,9 @@ signoff-bench:
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/hbu-function
 
 # Every stage of 1.0 is built again from the sources, then every check runs,
-# and then the same for ECO 1 on the new 1.0 layout, for speed grade 1200 and
-# for the compact derivative.
+# and then the same for ECO 1 on the new 1.0 layout, for speed grade 1200, for
+# the compact derivative and for the low-power derivative. LP_SIGNOFF_FLAGS
+# replaces SIGNOFF_FLAGS for the last, where it stays open.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds final-picture module-picture check-floorplan check-power-sources
@@ -302,23 +314,28 @@ signoff:
 	$(MAKE) eco-signoff
 	$(MAKE) g1200-signoff
 	$(MAKE) compact-signoff
+	$(MAKE) lp-signoff $(if $(LP_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(LP_SIGNOFF_FLAGS)")
 
-# The release run signs off 1.0, ECO 1, speed grade 1200 and the compact
-# derivative with the release bars, on layouts built from the sources into an
-# empty folder, then builds the hand-off views of the ECO's layout, of the
-# grade and of the derivative and checks them, and gives the leakage of the
-# three.
+# The release run signs off 1.0, ECO 1, speed grade 1200, the compact
+# derivative and the low-power derivative with the release bars, on layouts
+# built from the sources into an empty folder, then builds the hand-off views
+# of the ECO's layout, of the grade and of both derivatives and checks them,
+# and gives the leakage of the four. The low-power derivative is signed off
+# with RELEASE_LP_FLAGS, the release bars unless it stays open.
 # Its log is build/release.log.
+RELEASE_LP_FLAGS ?= --release
+
 release:
 	mkdir -p build
 	{ git describe --always --dirty; \
-	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release && \
+	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release LP_SIGNOFF_FLAGS="$(RELEASE_LP_FLAGS)" && \
 	  $(MAKE) --no-print-directory eco-handoff && \
 	  $(MAKE) --no-print-directory g1200-handoff && \
 	  $(MAKE) --no-print-directory compact-handoff && \
-	  $(MAKE) --no-print-directory eco-leakage g1200-leakage compact-leakage && \
+	  $(MAKE) --no-print-directory lp-handoff && \
+	  $(MAKE) --no-print-directory eco-leakage g1200-leakage compact-leakage lp-leakage && \
 	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(G1200_BUILD)/6_final.def \
-	      $(COMPACT_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
+	      $(COMPACT_BUILD)/6_final.def $(LP_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # ------------------------------------------------------------------------------
@@ -335,6 +352,33 @@ leakage: $(BUILD)/6_final.odb
 	    $(call run_report,flow/leakage.tcl,$(BUILD)/leakage_$$corner.log); \
 	done
 	tail -n +1 $(BUILD)/leakage_*.txt
+
+# Slew and arrival at every macro clock pin at TT and SS, with sign-off's
+# parasitics of each corner, one corner a run: make macro-clock-slew, or
+# lp-macro-clock-slew.
+SLEW_CORNERS := TT SS
+
+.PHONY: macro-clock-slew
+macro-clock-slew: $(BUILD)/6_final.odb
+	for corner in $(SLEW_CORNERS); do \
+	    test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "no $(SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; }; \
+	    export SLEW_CORNER=$$corner SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	        SLEW_REPORT=$(BUILD)/macro_clock_slew_$$corner.txt; \
+	    $(call run_report,flow/macro_clock_slew.tcl,$(BUILD)/macro_clock_slew_$$corner.log); \
+	done
+	tail -n +1 $(BUILD)/macro_clock_slew_*.txt
+
+# Congestion map at global route, drawn from the router's guides of a new
+# global route on the clock tree stage: make congestion-map, or
+# lp-congestion-map.
+.PHONY: congestion-map
+congestion-map: $(BUILD)/4_cts.odb
+	export CONGESTION_GUIDES=$(BUILD)/congestion.guide; \
+	$(call run_report,flow/congestion_map.tcl,$(BUILD)/congestion_map.log)
+	grep -E 'GRT-9011|Total  ' $(BUILD)/congestion_map.log
+	python3 scripts/congestion_map.py --guides $(BUILD)/congestion.guide --def $(BUILD)/4_cts.def \
+	    --output $(BUILD)/congestion_map.png > $(BUILD)/congestion_map.txt
+	cat $(BUILD)/congestion_map.txt
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef $(lef))
 BAD_FLOORPLAN   ?= tests/cases/floorplan_bad
@@ -358,7 +402,9 @@ check-floorplan-bad: | $(BUILD)
 CI_STEPS := signoff-bench eco-signoff-bench place equivalence early check-floorplan check-floorplan-bad \
             check-power-sources g1200-signoff-function g1200-early g1200-equivalence g1200-check-floorplan \
             g1200-check-power-sources compact-signoff-function compact-early compact-equivalence \
-            compact-check-floorplan compact-check-floorplan-bad compact-check-power-sources
+            compact-check-floorplan compact-check-floorplan-bad compact-check-power-sources \
+            lp-signoff-function lp-early lp-equivalence lp-check-floorplan lp-check-pins \
+            lp-check-power-sources
 
 # Every step runs, also after a failure, so one run shows all that fails.
 ci:
@@ -372,11 +418,12 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(G1200_BUILD) $(COMPACT_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(G1200_BUILD) $(COMPACT_BUILD) $(LP_BUILD)
 
 include scripts/handoff.mk
 include scripts/view_checks.mk
 include scripts/eco.mk
 include scripts/grade.mk
 include scripts/compact.mk
+include scripts/compact_lp.mk
 include scripts/ir_offsets.mk

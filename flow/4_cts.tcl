@@ -20,12 +20,23 @@ restrict_cells
 # arrival, and the slew aim at SS keeps clock pins under 60 ps at TT. The
 # SRAM clock pins stay on the clock net, because this tree builder balances
 # them with the registers (about 12 ps early at SS) rather than apart.
+# A level that spends less on the tree may aim at a slower slew at SS, still
+# under 60 ps at TT, and allow more skew (FLOW_CTS_MAX_SLEW, FLOW_CTS_MAX_SKEW,
+# in ps).
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_slew 60
+if {[info exists ::env(FLOW_CTS_MAX_SLEW)] && $::env(FLOW_CTS_MAX_SLEW) ne ""} {
+    set tree_slew $::env(FLOW_CTS_MAX_SLEW)
+}
+set tree_skew 25
+if {[info exists ::env(FLOW_CTS_MAX_SKEW)] && $::env(FLOW_CTS_MAX_SKEW) ne ""} {
+    set tree_skew $::env(FLOW_CTS_MAX_SKEW)
+}
 clock_tree_synthesis \
     -buf_list    $tree_buffers \
     -root_buf    BUFx12_ASAP7_75t_L \
-    -max_skew    25 \
-    -max_slew    60
+    -max_skew    $tree_skew \
+    -max_slew    $tree_slew
 
 # ------------------------------------------------------------------------------
 # Port budgets on the built tree

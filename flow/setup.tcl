@@ -65,6 +65,11 @@ proc restrict_cells {} {
     if {[info exists ::env(FLOW_DONT_USE)] && $::env(FLOW_DONT_USE) ne ""} {
         set_dont_use $::env(FLOW_DONT_USE)
     }
+    # A level may steer sizing, buffering and placement further, such as by
+    # the price of power (FLOW_OPT_CONFIG, options of set_opt_config).
+    if {[info exists ::env(FLOW_OPT_CONFIG)] && $::env(FLOW_OPT_CONFIG) ne ""} {
+        set_opt_config {*}$::env(FLOW_OPT_CONFIG)
+    }
 }
 
 proc set_wire_values {} {
