@@ -24,27 +24,29 @@ LP_POWER_SOURCES := signoff/hbu_compact_lp.power.toml
 LP_BUMP_FLAGS    := --level hbu_compact_lp --copy 8 --row 3 --worst
 
 # The clock tree aims at 80 ps of slew on register clock pins at SS, in
-# place of 60: the tree of hbu_compact clocked its gates and registers with
-# 585 buffers at 2.4 mW, and the first attempt with the gated macros with 952
-# buffers at 2.6 mW (runs/16-compact-lp.rst). About 53 ps at TT remain under
-# sign-off's clock slew bar of 60 ps.
+# place of 60: the first attempt, with the tree of hbu_compact, clocked the
+# gates and registers with 952 buffers at 2.65 mW, the second at 80 ps with
+# 556 buffers at 2.31 mW (runs/16-compact-lp.rst, Section 2). Sign-off's
+# clock slew bar of 60 ps at TT holds (macro clock pins and registers).
 LP_CTS_MAX_SLEW := 80
 
 # The limit on skew of the tree is 35 ps in place of 25: at 25 ps the tree
-# builder pads the gated branches with delay, 929 buffers and 2.5 mW in the
-# third attempt, and at 35 ps it built 512 buffers at 2.2 mW on the same
-# placement (runs/16-compact-lp.rst). The port registers are held to 30 ps of
-# the mean arrival by sign-off all the same.
+# builder padded the gated branches with delay in the third attempt (929
+# buffers, 2.51 mW), and at 35 ps it built 512 buffers on the same placement
+# (fourth attempt, 2.11 mW). Sign-off holds the port registers to 30 ps of
+# the mean arrival all the same.
 LP_CTS_MAX_SKEW := 35
 
 # Layout repair gives slack beyond its target for area and power, at high
 # effort: the repair and logic cells drew 4.85 mW of the 11.09 mW of cells in
-# the fourth attempt with a setup slack of +24.9 ps after routing.
+# the fourth attempt, with a setup slack of +24.9 ps after routing (fifth
+# attempt: 11.03 mW).
 LP_OPT_CONFIG := -spend_slack 1 -effort high
 
 # Synthesis prices power at 1% of area for 1% of power, judged on the ports
-# of the workload run (the standard cells draw 11.8 mW of the 39.5 mW in the
-# first attempt, 4.2 mW of it in logic).
+# of the workload run (the standard cells drew 11.8 mW of the 39.5 mW in the
+# first attempt, 4.2 mW of it in logic; the third attempt 0.17 mW less in
+# combinational cells).
 LP_SYNTH_POWER := 1
 LP_PORT_DUMP   := $(LP_BUILD)/workload_ports.vcd
 
