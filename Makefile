@@ -380,6 +380,19 @@ congestion-map: $(BUILD)/4_cts.odb
 	    --output $(BUILD)/congestion_map.png > $(BUILD)/congestion_map.txt
 	cat $(BUILD)/congestion_map.txt
 
+# Power of a stage (ESTIMATE_STAGE, default the clock tree) with the pin
+# activity of the level's sign-off power run, an estimate for comparing
+# settings of a stage: make power-estimate, or lp-power-estimate.
+ESTIMATE_STAGE ?= 4_cts
+.PHONY: power-estimate
+power-estimate: $(BUILD)/$(ESTIMATE_STAGE).odb
+	test -f $(SIGNOFF_OUT)/activity/activity.tcl || { echo "no $(SIGNOFF_OUT)/activity/activity.tcl"; exit 1; }
+	ESTIMATE_DEF=$(BUILD)/$(ESTIMATE_STAGE).def ESTIMATE_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+	    FLOW_SDC=$(SDC_FUNC) taskset -c $(TOOL_CPUS) openroad -no_splash -exit -threads $(LAYOUT_THREADS) \
+	    flow/power_estimate.tcl > $(BUILD)/$(ESTIMATE_STAGE)_power_estimate.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(ESTIMATE_STAGE)_power_estimate.log; exit 1; }
+	sed -n '/^Group/,/^Total/p' $(BUILD)/$(ESTIMATE_STAGE)_power_estimate.log
+
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEFS),--lef $(lef))
 BAD_FLOORPLAN   ?= tests/cases/floorplan_bad
 BAD_FLOORPLAN_FLOW ?= tests/cases/floorplan_bad/flow

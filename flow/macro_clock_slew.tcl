@@ -46,7 +46,7 @@ if {$count == 0} {
 set mean [expr {$sum / $count}]
 
 set out [open $report w]
-puts $out [format "%-16s %-22s %8s %8s %9s %9s" macro driver rise_ps fall_ps arrival_ps vs_mean_ps]
+puts $out [format "%-16s %-22s %8s %8s %9s %9s %11s" macro driver rise_ps fall_ps arrival_ps vs_mean_ps distance_um]
 set found 0
 foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
@@ -59,8 +59,14 @@ foreach inst [get_cells *] {
     set rise [get_property $pin slew_max_rise]
     set fall [get_property $pin slew_max_fall]
     set arrival [get_property $pin arrival_max_rise]
-    puts $out [format "%-16s %-22s %8.1f %8.1f %9.1f %+9.1f" [get_full_name $inst] $driver_cell $rise $fall \
-                   $arrival [expr {$arrival - $mean}]]
+    # Distance from the driving cell's origin to the clock pin, in x plus y
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[[$block findInst [get_full_name $inst]] findITerm clk] getBBox]
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+    puts $out [format "%-16s %-22s %8.1f %8.1f %9.1f %+9.1f %11.2f" [get_full_name $inst] $driver_cell $rise $fall \
+                   $arrival [expr {$arrival - $mean}] $distance]
     incr found
 }
 puts $out [format "registers %d, mean clock arrival %.1f ps, corner %s" $count $mean $corner]
