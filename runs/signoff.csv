@@ -53,6 +53,25 @@ hbu_compact,sustained_ratio,1
 hbu_compact,synth_cells,43806
 hbu_compact,timed_endpoints,40356
 hbu_compact,wire_length_um,291819
+hbu_compact_lp,bench_interval,2
+hbu_compact_lp,bench_list_cycles,1075
+hbu_compact_lp,bench_pass_cycles,3
+hbu_compact_lp,bench_short_list_cycles,563
+hbu_compact_lp,cell_area_um2,8177.88
+hbu_compact_lp,cell_power_mw,10.7981
+hbu_compact_lp,core_area_um2,23599.9
+hbu_compact_lp,die_area_um2,24306.4
+hbu_compact_lp,excepted_endpoints,0
+hbu_compact_lp,exceptions,2
+hbu_compact_lp,hold_slack_ns,0.002869
+hbu_compact_lp,list_intervals,537.5
+hbu_compact_lp,period_ns,0.941
+hbu_compact_lp,power_mw,38.4913
+hbu_compact_lp,setup_slack_ns,0.028286
+hbu_compact_lp,sustained_ratio,1
+hbu_compact_lp,synth_cells,44596
+hbu_compact_lp,timed_endpoints,40152
+hbu_compact_lp,wire_length_um,281670
 hbu_eco1,bench_interval,2
 hbu_eco1,bench_list_cycles,1075
 hbu_eco1,bench_pass_cycles,3
