@@ -400,3 +400,95 @@ runs (``runs/14-compact.rst``). The findings are listed in the table below.
        abutted copies is a scripted step with a faulty case.
      - ``make compact-pair-route`` (130 of 130 link nets pin on pin, no
        router violation)
+
+6  Low-power compact derivative
+===============================
+
+The review of the plan of the low-power derivative found the two faults of
+rows DR-17 and DR-18, and corrected the goal of the standard cells (row
+DR-19). Rows P-1 to P-4 were found by the project in the power runs of the
+derivative's attempts (``runs/16-compact-lp.rst``). The findings are listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-17
+     - Gated by the chip enable alone, a macro that a test never accesses
+       (``u_topo1`` in the runs ``first_flit``, ``reload``, ``surplus`` and
+       ``reset_sweep``) sees no clock edge, its model never reports to the
+       testbench's SRAM enable rule, and the run fails on the RTL and on
+       every netlist.
+     - serious
+     - The gate's enable is the chip enable or the internal reset, as for
+       every gate, so each macro is clocked through the reset with its chip
+       enable low; its test enable is ``scan_en`` (Section 20.2 of the
+       specification).
+     - every bench run of the testbench of release 1.1 on the derivative's
+       RTL and on its synthesized and final netlists in sign-off, the four
+       runs above among them (named in the run record)
+   * - DR-18
+     - An ``ICGx1`` cannot drive a macro clock pin (0.025 pF, about 28 fF
+       with its wire): about 203 ps of rise at TT and 329 ps at SS, against
+       sign-off's clock slew bar of 60 ps at TT, and 165 ps of delay at SS
+       on the launch side of the accumulate loop and the capture side of the
+       macro input hold.
+     - serious
+     - Each macro's gate is an ``ICGx8DC``, which drives the pin alone
+       (about 34 ps of rise at TT and 55 ps at SS at 28 fF), placed in the
+       channel at the macro's clock pin.
+     - sign-off's slew and timing checks, the table of macro clock pin slews
+       at TT and SS in the run record, the loop check and the hold check at
+       the SRAM pins on the final netlist
+   * - DR-19
+     - The plan asked 1.2 mW (10.5 mW) of the cells, while its named
+       candidates, the hold buffers (0.15 mW) and the banks whose gate is
+       always open (0.07 mW), are small.
+     - minor
+     - The goal is 11.0 mW, 0.7 mW below ``hbu_compact``, and the plan names
+       the tree above the gates and the repair buffers first.
+     - the locked goal ``cell_power_mw`` in sign-off, and the power by
+       group and by unit of each attempt in the run record
+   * - P-1
+     - The first attempt with the gated macros and the clock tree settings
+       of ``hbu_compact`` (60 ps slew, 25 ps skew) got a tree of 952 buffers
+       at 2.65 mW, against 585 in ``hbu_compact``: the tree builder padded
+       the gated branches with delay to meet the skew limit. Whether it did
+       changed with small changes of the netlist and the settings.
+     - serious
+     - The derivative's tree aims at 80 ps of slew at SS and allows 35 ps of
+       skew (Section 20.4 of the specification); on the same placement the
+       tree then came out at 512 buffers, and at 35, 45 and 60 ps alike.
+     - the clock power of attempts 4 to 6 (2.11, 2.19, 1.80 mW), sign-off's
+       port skew and clock slew checks
+   * - P-2
+     - The ingress control bank's gate, open in every cycle, clocked the
+       west flit register (128 flops) in every cycle: 0.31 mW for the bank.
+     - minor
+     - The flit register has a gate of its own, enabled by ``west_valid``
+       (Section 20.3); its enable comes from the pin within the link budget.
+     - the power by gate in the run record (attempt 6: 0.05 mW for the
+       control bank, 0.13 mW for the flit register at 42% enable), and
+       sign-off's setup check at the gate
+   * - P-3
+     - With every bank on a gate of its own, 258 gates were sinks of the
+       tree above the gates, which toggles in every cycle, while 140 of them
+       loaded with one stage's valid bit alone.
+     - serious
+     - Banks of the force pipeline that load with one stage share that
+       stage's gate (Section 20.3): 146 gates.
+     - the power by class of attempt 6 (tree above the gates 0.46 mW, gates
+       0.20 mW) and sign-off's clock gating check on every register bank
+   * - P-4
+     - The shared gates and the 35 ps skew limit add hold buffers (5,046
+       against 3,388 in ``hbu_compact``, 0.31 mW against 0.21 mW).
+     - minor
+     - Accepted: the tree saves more than the hold buffers cost.
+     - the power by class in the run record, and sign-off's hold at SS, TT
+       and FF

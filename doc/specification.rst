@@ -1458,3 +1458,189 @@ analysed at every offset that the copies of the 4 x 12 array see, and the
 worst one is signed off. Of the 48 offsets, copy 8 of row 3 gives the highest
 drop, 1.90% on VSS, in the north-west corner beside the stacked topology
 banks (*HBU integration notes*, Section 11.3).
+
+20  Low-power compact derivative
+================================
+
+The low-power derivative is level ``hbu_compact_lp``: the function of
+release 1.1 at 941 ps in the outline, floorplan, macro placement, pins, pin
+order and supply grid of ``hbu_compact`` (Section 19), synthesized, placed,
+clock-tree built and routed anew, with its power recovered. Every target of
+``hbu_compact`` holds for it. Its limits add two goals on sign-off's power at
+TT on the workload run: the whole unit at most 40.0 mW (``power_mw``) and the
+standard cells at most 11.0 mW (``power_mw - macro_power_mw``). The die area
+is held to that of ``hbu_compact`` (24,306.0 to 24,306.8 um2), so that a copy
+drops into its slot. Its build folder is ``build/compact_lp`` and its
+sign-off configuration ``signoff/hbu_compact_lp.toml``.
+
+20.1  Where the power goes
+--------------------------
+
+The figures below are sign-off's power runs at TT on the workload run (7,493
+cycles at 941 ps), split by ``scripts/power_table.py`` from sign-off's table
+by instance: release 1.1 (the sign-off run of ``hbu_eco1`` of run 15),
+``hbu_compact`` (run 14) and the derivative (run 16, attempt 6). The macro
+allowance is the full-rate macro power of the drop analysis (3.0, 1.6 and
+0.9 mW a macro), which sign-off adds to each macro instance whatever its
+activity; the macro views are the macros' Liberty power.
+
+=======================================  ===========  ===============  ==================
+mW at TT, workload run                   release 1.1  ``hbu_compact``  ``hbu_compact_lp``
+=======================================  ===========  ===============  ==================
+``power_mw``                             56.17        55.88            38.49
+``macro_power_mw``                       44.18        44.19            27.69
+  macro allowance                        17.20        17.20            17.20
+  macro views                            26.98        26.99            10.49
+cells (``power_mw - macro_power_mw``)    11.99        11.70            10.80
+``clock_power_mw``                       2.75         2.41             1.80
+``sequential_power_mw``                  4.07         4.05             3.93
+``combinational_power_mw``               5.17         5.24             5.07
+=======================================  ===========  ===============  ==================
+
+The cells by class, from the same runs (the clock tree above the gates toggles
+in every cycle; below a gate it toggles in the cycles in which the gate is
+open; repair buffers are those of timing and design repair, and the port
+buffers):
+
+==============================  ============  ===============  ==================
+mW (cells)                      release 1.1   ``hbu_compact``  ``hbu_compact_lp``
+==============================  ============  ===============  ==================
+logic                           4.32          4.28             4.05
+flops                           4.07          4.05             3.93
+clock tree below the gates      1.46 (846)    1.20 (514)       1.15 (604)
+clock tree above the gates      1.06 (78)     0.98 (71)        0.46 (23)
+repair buffers                  0.70 (3,414)  0.74 (2,315)     0.71 (3,079)
+clock gates                     0.23 (248)    0.23 (248)       0.20 (146)
+hold buffers                    0.21          0.21 (3,388)     0.31 (5,046)
+==============================  ============  ===============  ==================
+
+Each macro's view gives it 1.345 pJ on each clock edge whatever its chip
+enable, 2.86 mW at 1.0625 GHz, so the nine macros of ``hbu_compact`` draw
+26.99 mW whether they are accessed or not. The chip enables and clock edges
+on the workload run, from sign-off's pin activity of the derivative:
+
+================  =================  ===========  =====================  ===================  =====================
+Macro             Kind               Enable       Clock edges, compact   Clock edges, lp      Views (mW), compact/lp
+================  =================  ===========  =====================  ===================  =====================
+``u_acc0..2``     fakeram_256x128    58.1%        100%                   58.3%                3.01 / 1.82
+``u_pos0..2``     fakeram_256x64     27.3%        100%                   27.6%                2.99 / 0.92
+``u_table``       fakeram_256x64     27.3%        100%                   27.6%                2.99 / 0.92
+``u_topo0``       fakeram7_256x32    20.5%        100%                   20.7%                2.99 / 0.73
+``u_topo1``       fakeram7_256x32    17.1%        100%                   17.3%                2.99 / 0.63
+================  =================  ===========  =====================  ===================  =====================
+
+A macro's gate opens also in the reset cycles, so its clock edges are a few
+tenths of a point above its enable rate. The saving at the macros, 16.5 mW,
+rests on the macros' typical-only views, whose clock power does not depend
+on the enable: it is an estimate. A compiled memory spends less on an idle
+clock edge than on an access, so in silicon part of it is already saved
+inside the memory.
+
+The enable rate of the register clock gates on the workload run, by unit
+(the enable is the mean over the flops of a unit, weighted by flops; the
+power is that of the gates with all that they clock, from the derivative's
+run):
+
+=====================  ===================  ========  ====================  =====================  =====================
+Unit                   Gates, compact / lp  Flops     Enable, compact / lp  Lowest to highest, lp  mW, lp
+=====================  ===================  ========  ====================  =====================  =====================
+``u_force``            206 / 94             6,057     22.0% / 22.0%         17.3% to 35.7%         3.74
+``u_link_in``          19 / 20              1,840     11.2% / 7.2%          0.3% to 100%           0.39
+``u_sequencer``        4 / 4                399       23.3% / 23.3%         17.3% to 100%          0.24
+``u_accumulator0..2``  3 / 3 each           228 each  24.6% / 24.6%         17.3% to 100%          0.15 to 0.19
+``u_control``          5 / 5                292       20.9% / 20.9%         0.3% to 100%           0.15
+``u_drain``            2 / 2                152       24.6% / 24.6%         10.5% to 100%          0.09
+``u_link_out``         2 / 2                135       16.0% / 16.0%         11.4% to 100%          0.06
+top level (reset)      1 / 1                7         100% / 100%           100%                   0.02
+macros                 0 / 9                none      see above             17.3% to 58.3%         10.49 with the macros
+=====================  ===================  ========  ====================  =====================  =====================
+
+20.2  Macro clock gates
+-----------------------
+
+Each SRAM wrapper clocks its macro through a clock gate of its own
+(``eco/0006``): the macro is clocked only in the cycles in which its chip
+enable is high. The gate's enable is the chip enable or the internal reset,
+as for every other gate, so that each macro sees clock edges with its chip
+enable low through the reset, before any access. A macro that a test never
+accesses (``u_topo1`` in the runs ``first_flit``, ``reload``, ``surplus`` and
+``reset_sweep``) then still reports to the testbench's SRAM enable rule, and
+no access is counted. Its test enable is ``scan_en``, so that the macros are
+clocked in shift as in release 1.1. The function is bit-exact: the macros hold
+their read data while the chip enable is low, and every read is used in the
+cycle after its access.
+
+The gate is ``ICGx8DC``, the largest gate of the kit, placed by the placer in
+the channel at its macro's clock pin (2.2 to 6.0 um from the pin). A macro
+clock pin is 0.025 pF, about 28 fF with its wire, beyond the 23 fF end of the
+tables of an ``ICGx1``, which would give about 200 ps of rise at TT there
+against sign-off's clock slew bar of 60 ps. The ``ICGx8DC`` gives about
+34 ps at TT and 55 ps at SS at 28 fF by the kit's Liberty; with sign-off's
+parasitics the rise at the macro clock pins is 25.7 to 26.8 ps at TT and
+40.2 to 41.3 ps at SS (the table of the run record).
+
+The chip enable now also meets the setup of the gate, whose clock pin lies
+earlier in the tree than the macro's; the enables come from registers and
+short paths. The macro clock pins stay balanced with the registers around
+them (from -10.4 to +11.7 ps of the mean register arrival at SS, -6.0 to
++11.5 ps at TT, with sign-off's parasitics), since the accumulate loop starts
+at a macro clock pin (+56.2 ps, ``hbu_compact`` +78.0 ps) and every macro
+input keeps at least +10 ps of hold at FF (+17.6 ps).
+
+20.3  Register banks
+--------------------
+
+Two changes to the register banks were called for by the power reports:
+
+* **Ingress flit register** (``eco/0007``). In ``hbu_compact`` the always-open
+  gate of the ingress control bank clocked 148 flops and 9 tree buffers in
+  every cycle (0.31 mW), 128 of them the west flit register, while
+  ``west_valid`` is high in 42% of the cycles. The flit register now has a gate
+  of its own, enabled by ``west_valid`` or the reset; it feeds only the decode
+  and the queues, which read it with the valid register alone. The gate's
+  enable comes from the ``west_valid`` pin within the link's input budget.
+* **Stage gates of the force pipeline** (``eco/0008``). The clock tree above
+  the gates toggles in every cycle, and each gate is one of its sinks. Of the
+  258 gates of the fourth attempt, 140 in the force pipeline (the delay chains,
+  the result registers of the multiplier banks and the seed registers of the
+  reciprocal square root) load with the valid bit of one stage alone, several
+  gates to a stage. ``hbu_force`` now makes one gate a stage, and these banks
+  take the clock of their stage; banks whose enable joins several stages keep
+  their own gates. The gates fell from 258 to 146, the tree above them from
+  0.72 mW (44 buffers) to 0.46 mW (23), the gates from 0.30 to 0.20 mW, while
+  the trees below them rose by 0.06 mW and the hold buffers by 0.12 mW.
+
+The ten other banks whose gate is open in every cycle of the workload (the
+control registers, counters and the reset register of the units) draw
+0.29 mW with their gates, and the hold buffers drew 0.21 mW in
+``hbu_compact``; neither was changed. The combinational cells draw about
+4.0 mW, most of it in the force pipeline. Operands that toggle in the shared
+multipliers while their results are not used were named as a candidate
+within that share; the operands come from gated registers, and this was not
+measured apart, so no change was made there.
+
+20.4  Layout
+------------
+
+The derivative uses the stage scripts of ``hbu`` with its own variables
+(``scripts/compact_lp.mk``), and the die, macro placement, pin band, grid,
+hold target at the SRAM inputs and floorplan check of ``hbu_compact``
+through that level's variables. Its SDC is the functional SDC of ``hbu``; no
+report showed that the macro gates need more. Three settings of its own come
+from the power runs of the attempts (``runs/16-compact-lp.rst``):
+
+* synthesis prices power at 1% of area for 1% of power, judged on a dump of
+  the ports on the workload run of the testbench of release 1.1
+  (``tests/power/hbu_port_dump.sv``; no clock gate is inferred);
+* the clock tree aims at 80 ps of slew at SS on register clock pins, and its
+  skew limit is 35 ps: at 60 ps and 25 ps the tree builder padded the gated
+  branches with delay, 929 to 952 buffers against 512 to 627;
+* layout repair gives slack beyond its target for area and power, at high
+  effort.
+
+The ports, pin order and pin positions are those of ``hbu_compact``: the pin
+script places them from the same netlist ports and floorplan, and
+``make lp-check-pins`` compares its output with that of ``hbu_compact``.
+The drop is analysed again at all 48 offsets of the chip's bump array, since
+the layout is new, and the worst is signed off (*HBU integration notes*,
+Section 12).
