@@ -61,6 +61,9 @@ endef
 # The checker refuses inputs in its working folder and paths through links, so
 # it runs in the real folder with its inputs one level down.
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+# Threads of the checker's search; a level may pin fewer where the search
+# with eight did not settle.
+EQUIV_THREADS ?= 8
 
 define run_equivalence
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -69,7 +72,8 @@ gatesyn ref --top $(TOP) $(foreach lib,$(LIBERTY) $(MACRO_LIBERTY),--lib $(lib))
 	> $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 python3 tools/eqcheck/remove_ports.py --port scan_out $(1) $(EQUIV_DIR)/in/netlist.v
 cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
-sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(EQUIV_LIBERTY)|g' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
+sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(EQUIV_LIBERTY)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
+	tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && taskset -c $(TOOL_CPUS) eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	|| { tail -30 eqcheck.log; exit 1; }
 tail -5 $(EQUIV_DIR)/eqcheck.log
