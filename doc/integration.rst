@@ -815,3 +815,163 @@ written, so its checksum changes from build to build.
 
 The layout behind them is ``build/compact/6_final.def``, SHA-256
 ``87628d28be92edce3382a92702d4a6e1fa2fe2077e6484d4860fa5c007af4dc8``.
+
+
+12  Low-power compact derivative
+================================
+
+The low-power derivative (level ``hbu_compact_lp``) is the function of
+release 1.1 at 941 ps in the outline, pins and supply straps of the compact
+derivative, with its power recovered (*HBU specification*, Section 20). A
+copy drops into the slot of a compact copy: Section 11.1 holds for it as it
+stands, and its abstract equals that of the compact derivative byte for byte.
+The figures of this section are sign-off's and the view checks' from the
+release run of release 1.4 (``runs/17-release-1.4.rst``), and the drop at the
+bump offsets is from run 16 on the same final DEF.
+
+12.1  Clock and budgets
+-----------------------
+
+The budgets are those of Section 4.1. The port skew at the port registers is
+19.6 ps at SS (limit 30 ps; compact 10.5 ps), since the tree allows 35 ps of
+skew. The mean clock arrival at the registers is 239.2 ps at SS, 173.1 ps at
+TT and 135.7 ps at FF without a driver on ``clk`` (compact 251.2, 182.5 and
+143.3 ps). The worst hold at FF inside the budgets, +2.9 ps, is that of the
+west flit inputs into their port registers, with a hold budget of 0 ps
+outside. Timed flat, two abutted copies give the slacks of the table below
+(``hbu.v`` and ``hbu.spef`` of the views, at 941 ps).
+
+======  ===========================  ==========================  ===================  ==================
+Corner  Flit and valid, setup (ps)   Flit and valid, hold (ps)   Credit, setup (ps)   Credit, hold (ps)
+======  ===========================  ==========================  ===================  ==================
+SS      371.7                        138.9                       452.6                303.1
+TT      543.6                        95.4                        602.5                199.3
+FF      639.5                        66.2                        685.9                143.0
+======  ===========================  ==========================  ===================  ==================
+
+A mixed row of compact and low-power copies abuts on the same pins, and the
+link between them was not timed flat.
+
+12.2  Macro clock gating as the top sees it
+-------------------------------------------
+
+Each SRAM macro is clocked through a gate inside the block, so that the top
+sees no change at its ports: ``clk`` is one pin with one tree behind it, and
+the timing models hold the macro paths as before. What each macro's clock
+pin receives in each mode is given in the table below.
+
+==========================================  =============================================
+Mode                                        Clock edges at a macro's clock pin
+==========================================  =============================================
+func, reset held (``rst_n`` low)            every cycle, from the edge after the internal
+                                            reset register takes ``rst_n``
+func, running                               the cycles in which the macro's chip enable is
+                                            high, and no others
+shift (``scan_en`` high)                    every cycle, through the gate's test enable
+capture (``scan_en`` low, test clock)       as in func: the cycles of an access
+==========================================  =============================================
+
+The macros are not scanned, and a test program that captures into a macro
+sees it clocked only where its chip enable is high, as the functional logic
+does. The saving of the gates at the macros (16.5 mW at TT on the workload)
+rests on the macros' typical-only views, whose clock power does not depend on
+the enable, and is an estimate.
+
+12.3  Bumps and drop
+--------------------
+
+The drop was analysed at the offset of each of the 48 copies of the array,
+as in Section 11.3, on the derivative's final DEF. The drop of VDD at each
+copy (west to east from 0) and row (south to north from 0) is given in the
+table below, in percent of the 0.7 V supply.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     0.738  0.763  0.751  0.776  0.779  0.730  0.725  0.750  0.749  0.733  0.724  0.751
+1     0.794  0.823  0.734  0.787  0.822  0.786  0.782  0.711  0.753  0.786  0.775  0.776
+2     0.691  0.786  0.756  0.788  0.761  0.677  0.763  0.751  0.762  0.700  0.690  0.780
+3     0.808  0.906  0.783  0.823  0.865  0.809  0.884  0.768  0.797  0.811  0.796  0.801
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The drop of VSS is given in the table below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     0.763  0.737  0.751  0.758  0.776  0.784  0.767  0.771  0.791  0.751  0.788  0.786
+1     0.683  0.712  0.744  0.748  0.736  0.706  0.727  0.763  0.769  0.705  0.718  0.746
+2     0.806  0.785  0.726  0.754  0.851  0.825  0.773  0.749  0.805  0.799  0.834  0.795
+3     0.728  0.746  0.801  0.792  0.746  0.759  0.795  0.815  0.902  0.738  0.771  0.810
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The worst offset is that of copy 1 of row 3, with 0.906% (6.34 mV) on VDD in
+the north-west corner, and its feed points are those that sign-off checks
+(``signoff/hbu_compact_lp.power.toml``). There the block leaves 1.09% of the
+2% to the chip's grid. The figures rest on the macro power of Section 5.2 and
+on the macros' typical-only views, and are estimates.
+
+12.4  Power, scan and spare cells
+---------------------------------
+
+The power by group at TT on the workload run is given in the table below,
+beside the compact derivative and release 1.1 (sign-off's power runs; the
+allowance is the macro power of Section 5.2, added by sign-off to each macro
+instance).
+
+=====================================  ============  ===========  ===========
+Item                                   Low power     Compact      Release 1.1
+=====================================  ============  ===========  ===========
+power at TT on the workload (mW)       38.5          55.9         56.2
+macro allowance (mW)                   17.2          17.2         17.2
+macro views (mW)                       10.5          27.0         27.0
+standard cells (mW)                    10.8          11.7         12.0
+  of which the clock (mW)              1.80          2.41         2.75
+  sequential (mW)                      3.93          4.05         4.07
+  combinational (mW)                   5.06          5.24         5.17
+cell leakage at TT, make leakage (uW)  18.4          20.0         20.2
+cell leakage at SS, make leakage (uW)  197.4         212.5        214.6
+wire length (um)                       281,670       291,819      296,455
+48 copies at TT (W)                    1.85          2.68         2.70
+=====================================  ============  ===========  ===========
+
+Its scan chains are 16 of 597 to 598 flops, in the pin order of Section 6 at
+the positions of Section 11.1, with the late-write flag flop on a chain; they
+differ in their members from those of the compact derivative, so test
+patterns must be generated for the low-power derivative. It holds 65 groups
+of spare cells (585 cells) as the compact derivative does.
+
+12.5  Views
+-----------
+
+``make lp-handoff`` writes the views of the derivative to
+``build/views-compact-lp`` from the layout in ``build/compact_lp``, with the
+sessions and checks of Section 8, each timing view written in a session of
+its own corner, and with the abstract's pins held to the compact abstract
+(Section 11.5). The views and their checksums are given in the table below.
+
+================  ==========  ================================================================
+File              Bytes       SHA-256
+================  ==========  ================================================================
+``hbu.gds``       67,871,426  ``667fc498d4b9ade4c661e557e17a88e0f86b6868a0dfe2ed70eafa22a7174c6b``
+``hbu.spef``      47,167,734  ``63bb485441d5c17d60e3b92147c2a897f36fb6666ce7d5739afc52eea9ac8556``
+``hbu.lef``       49,744      ``934ba95923bdd4602eb7ee45f92a206f7c0602d4be2bb8758fc7911bedccd7f4``
+``hbu.v``         6,576,441   ``d7d7400ccd8e56157456c447c75930e62d48acf3898908877042b55c8df95e6f``
+``hbu_pg.v``      20,591,233  ``0b253f4bf6a887f5438419931b1d07f04a26f652e7cb2e7c29a886668b7eaa83``
+``hbu.sdc``       146,815     ``b9c83dddf11cd7303a994c11f2da6adff28651801176735e225f78fc60290208``
+``hbu_ss.lib``    854,240     ``e232820c3ab7b223c96952666dae6ab07c5c9a23ea0b243916201b68a304274d``
+``hbu_tt.lib``    844,330     ``2560b4cbb21b08050495947be64c6ceffdd147c8b1406a3362ea80af1971663c``
+``hbu_ff.lib``    834,810     ``03a6c2a8a007323445ce66f2270890c9b472532df33cbe284452fe35d18fa9d4``
+================  ==========  ================================================================
+
+The abstract passed the checks against the layout and against the compact
+abstract (303 of 303 pins with the reference's layers and rectangles), the
+SS, TT and FF models agreed with flat timing on every port class (57 of
+57 comparisons), and the
+netlists' ports agree with the RTL; each check rejected its faulty view. The
+abstract's checksum equals that of the compact abstract (Section 11.5). The
+GDS carries the time it was written, so its checksum changes from build to
+build; the other views equal those built before the release run.
+
+The layout behind them is ``build/compact_lp/6_final.def``, SHA-256
+``9c48d354c09ad5ec54c6af279c5ce12b5718055eef38528d4578f73f1a42d45c``.

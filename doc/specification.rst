@@ -1477,9 +1477,10 @@ sign-off configuration ``signoff/hbu_compact_lp.toml``.
 --------------------------
 
 The figures below are sign-off's power runs at TT on the workload run (7,493
-cycles at 941 ps), split by ``scripts/power_table.py`` from sign-off's table
-by instance: release 1.1 (the sign-off run of ``hbu_eco1`` of run 15),
-``hbu_compact`` (run 14) and the derivative (run 16, attempt 6). The macro
+cycles at 941 ps) of the release run of 1.4 (``runs/17-release-1.4.rst``),
+split by ``scripts/power_table.py`` from sign-off's table by instance: release
+1.1 (``hbu_eco1``), ``hbu_compact`` and the derivative; run 14 and run 16
+(attempt 6) gave the same figures on the same final DEFs. The macro
 allowance is the full-rate macro power of the drop analysis (3.0, 1.6 and
 0.9 mW a macro), which sign-off adds to each macro instance whatever its
 activity; the macro views are the macros' Liberty power.
@@ -1511,7 +1512,7 @@ clock tree below the gates      1.46 (846)    1.20 (514)       1.15 (604)
 clock tree above the gates      1.06 (78)     0.98 (71)        0.46 (23)
 repair buffers                  0.70 (3,414)  0.74 (2,315)     0.71 (3,079)
 clock gates                     0.23 (248)    0.23 (248)       0.20 (146)
-hold buffers                    0.21          0.21 (3,388)     0.31 (5,046)
+hold buffers                    0.15 (2,958)  0.21 (3,388)     0.31 (5,046)
 ==============================  ============  ===============  ==================
 
 Each macro's view gives it 1.345 pJ on each clock edge whatever its chip

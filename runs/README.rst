@@ -59,3 +59,5 @@ Records:
 * ``13-release-1.2.rst``: release run of 1.2, SIGNOFF PASS of all three levels with ``--release``, views of ECO 1 and of the grade, rebuild by content
 * ``14-compact.rst``: compact derivative, stacked topology banks, drop at all 48 offsets of the bump array, trial route of two copies, SIGNOFF PASS of ``hbu_compact``
 * ``15-release-1.3.rst``: release run of 1.3, SIGNOFF PASS of all four levels with ``--release``, views of ECO 1, the grade and the derivative, leakage at TT and SS
+* ``16-compact-lp.rst``: low-power derivative, six attempts with power by group, macro clock pin slews, drop at all 48 offsets, congestion map, SIGNOFF PASS of ``hbu_compact_lp``
+* ``17-release-1.4.rst``: release run of 1.4, SIGNOFF PASS of all five levels with ``--release``, views of ECO 1, the grade and both derivatives, leakage at TT and SS

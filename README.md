@@ -11,7 +11,9 @@ hardened as one flat ASAP7 macro, level and top module `hbu`, at 1.0625 GHz
 Speed grade 1200, level `hbu_1200`, is the same unit at 1.2 GHz (833 ps) in
 the same outline and pins. The compact derivative, level `hbu_compact`, is the
 same unit at 941 ps in a die of 190.944 x 127.296 um, 19% smaller, placed at
-65% utilization.
+65% utilization. The low-power derivative, level `hbu_compact_lp`, is the
+compact unit with its power recovered: 38.5 mW at TT on the workload against
+55.9 mW, in the same outline and pins.
 
 ![Routed layout of hbu](doc/figures/hbu_routed.png)
 
@@ -24,11 +26,14 @@ shows the placement coloured by module. `doc/figures/hbu_1200_routed.png` shows
 the routed layout of speed grade 1200, with the same macro row and pins, and
 `doc/figures/hbu_compact_routed.png` and
 `doc/figures/hbu_compact_placed_modules.png` those of the compact derivative,
-with the topology banks stacked at the west edge.
+with the topology banks stacked at the west edge, and
+`doc/figures/hbu_compact_lp_routed.png`,
+`doc/figures/hbu_compact_lp_placed_modules.png` and
+`doc/figures/hbu_compact_lp_congestion.png` those of the low-power derivative.
 
 ## Status
 
-This is release 1.3. It holds three levels:
+This is release 1.4. It holds four levels:
 
 - `hbu`, release 1.1 as released: release 1.0 with ECO 1, which reports a
   position, topology or table write during COMPUTE in bit 106 of the status
@@ -47,30 +52,78 @@ This is release 1.3. It holds three levels:
   and pin order of release 1.0 on its own pin positions
   (`doc/specification.rst`, Section 19). A row is made of copies of one
   outline or the other.
+- `hbu_compact_lp`, the low-power derivative: the function of release 1.1 at
+  941 ps in the outline, floorplan, macro placement, pins and grid of
+  `hbu_compact`, at 38.5 mW at TT on the workload (`hbu_compact`: 55.9 mW),
+  10.8 mW of it in the standard cells (11.7 mW). Each memory macro is clocked
+  through a gate of its own in the cycles of its accesses, the west flit
+  register loads with a valid flit alone, and the banks of the force pipeline
+  that load with one stage share that stage's gate; these are patches in
+  `eco/` after those of 1.1, applied for this level alone
+  (`doc/specification.rst`, Section 20). A copy drops into the slot of a
+  compact copy: its abstract is that of `hbu_compact` byte for byte.
 
-`make release` on a clean checkout of commit `b2d114e`, into an empty
-build folder, in 78 minutes, rebuilt the 1.0 layout unchanged (final DEF
+`make release` on a clean checkout of commit `edfeb66`, into an empty
+build folder, in 111 minutes, rebuilt the 1.0 layout unchanged (final DEF
 SHA-256 `8e7ee8ca...`), ran ECO 1 on it (`f9e3a0c3...`, as in release 1.1),
-built the grade (`9bde32d9...`, as in release 1.2) and the derivative
-(`87628d28...`), and printed, with `--release`:
+built the grade (`9bde32d9...`, as in release 1.2), the compact derivative
+(`87628d28...`, as in release 1.3) and the low-power derivative
+(`9c48d354...`, the DEF of run 16), and printed, with `--release`:
 
     SIGNOFF PASS hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hbu_compact_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The project's own checks passed on all four final netlists and rejected
-their faulty inputs, the hand-off views of ECO 1, the grade and the
-derivative passed their checks, and two abutted copies of the derivative
-routed pin to pin (`runs/15-release-1.3.rst`). No item is pending:
-`tb/pending` is empty. Every figure of the derivative below comes from that
-run, but for the drop at the bump offsets, which comes from run 14 on the
-same final DEF (`runs/14-compact.rst`). The commits after `b2d114e` change
-the documents and the drop runs at the bump offsets (`scripts/ir_offsets.mk`),
-which `make release` does not run.
+The project's own checks passed on all five final netlists and rejected
+their faulty inputs, the hand-off views of ECO 1, the grade and both
+derivatives passed their checks, and two abutted copies of the compact
+derivative routed pin to pin (`runs/17-release-1.4.rst`). No item is
+pending: `tb/pending` is empty. Every figure of the low-power derivative
+below comes from that run, but for the drop at the 48 bump offsets and the
+attempts, which come from run 16 on the same final DEF
+(`runs/16-compact-lp.rst`). The commits after `edfeb66` change the
+documents alone.
 
-The targets of the derivative are given in the table below, beside the
-figures of release 1.1 where they differ.
+The targets of the low-power derivative are given in the table below,
+beside the figures of `hbu_compact` where they differ (sign-off's figures of
+the release run; the power by group is in `doc/specification.rst`, Section
+20.1, and the attempts in `runs/16-compact-lp.rst`).
+
+| Target | Limit, low power | Measured, low power | `hbu_compact` |
+|---|---|---|---|
+| Power at TT, workload | at most 40.0 mW | 38.49 mW: 17.20 macro allowance, 10.49 macro views, 10.80 cells (estimate) | 55.88 mW |
+| Standard cells at TT, workload | at most 11.0 mW | 10.80 mW: clock 1.80, sequential 3.93, combinational 5.06 | 11.70 mW |
+| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +28.3 ps (TT +240.7, FF +340.0) | +19.9 ps |
+| Setup in shift, 10 ns | slack >= 0 | +4,647 ps at SS | +4,704 ps |
+| Hold at SS, TT, FF | slack >= 0 | +5.4, +5.9, +2.9 ps (west flit inputs, 0 ps budget outside) | +18.6, +12.7, +7.4 ps |
+| Hold at every SRAM input, FF | at least +10 ps | +17.6 ps, 0 of 794 data inputs under the bar | +18.3 ps |
+| Link port budgets | 376 ps in and out | met | met |
+| Link between two abutted copies, flat | slack >= 0 | setup +371.7 ps at SS, hold +66.2 ps at FF | +503.4, +66.2 ps |
+| Port skew at port registers | 5% or 30 ps of the mean | 19.6 ps | 10.5 ps |
+| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst +56.2 ps | +78.0 ps |
+| Macro clock pins | a gate each, within the clock slew bar (60 ps at TT) | `ICGx8DC` 2.2 to 6.0 um from the pin; rise 25.7 to 26.8 ps at TT, 40.2 to 41.3 ps at SS | on the tree |
+| Clock gating | every register bank | 146 gates: 9 at the macros, 31 shared by the stages of the force pipeline | 248 gates |
+| Die area, outline | 24,306.0 to 24,306.8 um2 | 190.944 x 127.296 um, 24,306.4 um2 | the same |
+| Placed utilization | at least 65% | 65.7% placed, 67.8% final | 65.62%, 67.2% |
+| Ports, pin order, pin positions | those of `hbu_compact`; ports and pin order of release 1.0 | pin script output equal (`make lp-check-pins`), abstract equal byte for byte; frozen check of ports and pin order against the 1.0 DEF | 1.0's ports and order |
+| Static IR drop per rail | 2% at the worst of the 48 bump offsets | 0.906% VDD at copy 1 of row 3, the worst of 48 (run 16); 0.90% VSS at copy 8 of row 3 | 1.90% VSS |
+| SLVT share of cells | at most 25% | 0% | 0% |
+| Placed cells | about 50,000 | 53,119 final, 585 of them spare | 50,729 |
+| Wire length | none | 281,670 um | 291,819 um |
+| Leakage of the cells, TT and SS | none | 18.4 and 197.4 uW by `make leakage` | 20.0 and 212.5 uW |
+| Workload list, sustained rate, pass-through, interval | as for `hbu` | 1,075 cycles, 1.0, 3 cycles, 2 | the same |
+| DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) | the same |
+| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, the flag flop on a chain | the same |
+| Testbench coverage, mutants | as for `hbu` | 99.4% and 98.7%, 30 of 30 and 19 of 20 (survivor 110, the flit gate's enable stuck at 1) | 20 of 20 |
+| Hand-off views | checked against the layout, pins against the compact abstract | LEF, SS, TT and FF models, netlist ports, pins against the compact abstract: pass | pass |
+
+The targets of the compact derivative are given in the table below, beside
+the figures of release 1.1 where they differ, from the release run of 1.3
+(`runs/15-release-1.3.rst`) and, for the drop at the bump offsets, run 14.
+The release run of 1.4 signed it off again with the same final DEF and
+figures.
 
 | Target | Limit, derivative | Measured, derivative | Release 1.1 |
 |---|---|---|---|
@@ -101,8 +154,8 @@ figures of release 1.1 where they differ.
 
 The targets of the grade are given in the table below, beside the figures of
 release 1.1 where they differ, from the release run of 1.2
-(`runs/13-release-1.2.rst`). The release run of 1.3 signed the grade off
-again with the same final DEF and figures.
+(`runs/13-release-1.2.rst`). The release runs of 1.3 and 1.4 signed the
+grade off again with the same final DEF and figures.
 
 | Target | Limit, grade 1200 | Measured, grade 1200 | Release 1.1 |
 |---|---|---|---|
@@ -129,8 +182,8 @@ again with the same final DEF and figures.
 | Hand-off views | checked against the layout | LEF, SS, TT and FF models, netlist ports, pins against 1.0's abstract: pass | pass |
 
 The figures of release 1.1 are given in the table below, from its own release
-run (`runs/11-release-1.1.rst`). The release runs of 1.2 and 1.3 signed it off
-again with the same final DEFs and figures.
+run (`runs/11-release-1.1.rst`). The release runs of 1.2, 1.3 and 1.4 signed
+it off again with the same final DEFs and figures.
 
 | Target | Limit | Measured, release 1.1 |
 |---|---|---|
@@ -219,13 +272,43 @@ Open, or resting on estimates:
 - Stages are keyed on the content of their inputs. The recipes of the
   Makefile itself and the tool binaries are not hashed: after changing one,
   delete the stamp of its stage in `build/<level>/inputs`.
+- Low-power derivative: the saving at the macros (16.5 mW) rests on the
+  macros' typical-only views, whose clock power does not depend on the
+  enable, and is an estimate; a compiled memory spends less on an idle clock
+  edge, so in silicon part of it is already saved. Glitches are not in
+  sign-off's power.
+- Low-power derivative: mutant 110 (the ingress flit gate's enable stuck at 1)
+  survives. It changes no output, only the power; the testbench and the
+  macro and cell models are locked, and sign-off runs the mutants on a
+  flattened netlist, so no bench of the project sees it
+  (`runs/16-compact-lp.rst`, Section 3).
+- Low-power derivative: hold at FF is +2.9 ps inside the budgets, on the
+  west flit inputs into their port registers with 0 ps outside; two abutted
+  copies timed flat keep +66.2 ps there. A top that drives `west_flit`
+  otherwise has that margin alone. The link between a compact and a
+  low-power copy was not timed flat.
+- Low-power derivative: the clock tree builder's result turned on small
+  changes of the netlist and of its settings (trees of 512 to 1,050
+  buffers), so the settings were compared on one placement each and the
+  figures of another placement can differ by some 0.2 mW. Operand isolation
+  in the shared multipliers was named as a candidate and not measured apart.
+- Low-power derivative: the equivalence check of its placed netlist was
+  undecided after 15 minutes with eight threads, twice, and proves in under
+  3 minutes with one, which the level pins (`runs/16-compact-lp.rst`,
+  Section 8).
+- Low-power derivative: the whole sign-off run of run 16 used the feed points
+  of copy 8 of row 3; the 48 offsets then showed copy 1 of row 3 worse by
+  0.004 points, and the release run signs off that offset. The trial route
+  of two abutted copies was not run again, since the abstract equals the
+  compact one.
 
 ## Use
 
 The project needs the installed `signoff` command (the sign-off, configured in
 `signoff/hbu.toml` for release 1.0, `signoff/hbu_eco1.toml` for ECO 1,
-`signoff/hbu_1200.toml` for speed grade 1200 and `signoff/hbu_compact.toml`
-for the compact derivative),
+`signoff/hbu_1200.toml` for speed grade 1200, `signoff/hbu_compact.toml`
+for the compact derivative and `signoff/hbu_compact_lp.toml` for the
+low-power derivative),
 OpenROAD, KLayout, Verilator, GNU patch, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and
 equivalence tools, with their versions and the step that each runs, are listed
@@ -241,33 +324,44 @@ It runs the testbench in sign-off for release 1.0 (`lock`, `design`, `bench`,
 placed netlist with the RTL, `signoff run --early` on the placed DEF, the
 floorplan and scan check (also on a bad floorplan, which it must reject), a
 check that the committed IR feed points are those that the floorplan gives,
-and for the grade and for the compact derivative `lock` and `design`, their
-flow through placement with `signoff run --early`, equivalence of their placed
-netlists, their floorplan checks and feed points (for the derivative also on
-its bad floorplan).
+and for the grade, the compact derivative and the low-power derivative
+`lock` and `design`, their flow through placement with `signoff run --early`,
+equivalence of their placed netlists, their floorplan checks and feed points
+(for the compact derivative also on its bad floorplan), and for the
+low-power derivative also the check that its pins are those of the compact
+derivative. The low-power derivative's synthesis reads a dump of the ports on
+the workload run, which CI writes first.
 
 `make signoff` rebuilds release 1.0 from an empty build folder to GDS and
 signs it off, then applies the patches of `eco/` to a copy in `build/eco1/src`,
 synthesizes the patched RTL, runs the ECO script `eco/eco1.tcl` on the routed
 1.0 database, merges its GDS, proves it equal to the patched RTL and signs it
 off, and then builds speed grade 1200 and the compact derivative from the same
-patched copy in `build/g1200` and `build/compact` and signs them off (about 80
-minutes in all, up to 36 GB of memory). After each sign-off it runs the
+patched copy in `build/g1200` and `build/compact` and signs them off, and the
+low-power derivative from a copy with the patches after 1.1 in
+`build/compact_lp` (about 110 minutes in all, up to 36 GB of memory). After each sign-off it runs the
 project's own checks of that final netlist (scan shift through every chain,
 four-state reset, the one-cycle accumulate loop, SLVT share, and for the grade
 and the derivative the hold margin at the SRAM pins), and shows that each
 rejects its faulty input. Sign-off's reports go to `build/signoff/hbu`,
-`build/signoff/hbu_eco1`, `build/signoff/hbu_1200` and
-`build/signoff/hbu_compact`.
+`build/signoff/hbu_eco1`, `build/signoff/hbu_1200`,
+`build/signoff/hbu_compact` and `build/signoff/hbu_compact_lp`; for the
+low-power derivative the slew table of the macro clock pins and the power by
+group, unit and clock gate follow (`make lp-macro-clock-slew`,
+`make lp-power-table`).
 Other targets are `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `picture`, `final-picture`, `module-picture`, `eco-source`,
 `eco-synth`, `eco`, `eco-gds`, `eco-picture`, `eco-equivalence`,
 `power-sources`, `worst-paths`, `equivalence`, `early`, `leakage` (leakage by
 Vt at TT and SS) and `clean`. Any of them runs on the grade as
-`make g1200-TARGET` and on the derivative as `make compact-TARGET`,
+`make g1200-TARGET`, on the derivative as `make compact-TARGET` and on the
+low-power derivative as `make lp-TARGET`, where `power-estimate` (a stage's
+power with the pin activity of sign-off's power run), `macro-clock-slew` and
+`congestion-map` (from the router's guides) also serve;
 `make compact-pair-route` routes two abutted copies of the derivative's
-abstract pin to pin, `make ir-offsets IR_LEVEL=hbu_compact` runs sign-off's
-drop at every offset of the chip's bump array, and `make
+abstract pin to pin, `make ir-offsets IR_LEVEL=hbu_compact` (or
+`hbu_compact_lp`) runs sign-off's drop at every offset of the chip's bump
+array, and `make
 g1200-slack-histograms` writes the setup slack histograms of the grade's
 stages.
 
@@ -281,26 +375,29 @@ views of release 1.1 from the ECO layout, `make g1200-handoff` those of
 the grade into `build/views-g1200`, where the abstract's pins are also held to
 the abstract of release 1.0, and `make compact-handoff` those of the
 derivative into `build/views-compact`, with the trial route of two abutted
-copies. `make release` runs `make signoff` with the release bars of the
+copies, and `make lp-handoff` those of the low-power derivative into
+`build/views-compact-lp`, with the abstract's pins held to the compact
+abstract. `make release` runs `make signoff` with the release bars of the
 sign-off command, then builds and checks the views of ECO 1, of the grade and
-of the derivative, and logs all of it to `build/release.log`.
-`doc/integration.rst` gives the integration notes, Section 10 for the grade and
-Section 11 for the derivative.
+of both derivatives, gives the leakage of the four, and logs all of it to
+`build/release.log`. `doc/integration.rst` gives the integration notes,
+Section 10 for the grade, Section 11 for the compact derivative and Section
+12 for the low-power derivative.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
-| `eco/` | patches of release 1.1, the ECO script and its picture |
+| `eco/` | patches of release 1.1 (0001 to 0005) and of the low-power derivative (0006 to 0008), the ECO script and its picture |
 | `model/` | bit-exact reference model, test case generator, saturation bounds |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
 | `tb/` | self-checking top-level testbench of release 1.0, and the list of pending items (empty) |
-| `tests/` | generated cases, unit benches, model self-test, faulty inputs of the own checks |
+| `tests/` | generated cases, unit benches, model self-test, faulty inputs of the own checks, the port dump of the workload run |
 | `constraints/` | SDC of modes `func` and `shift`, and the functional SDC of speed grade 1200 |
 | `flow/` | floorplan, pins, power grid, scan, spares, placement, decaps, routing, pictures and views |
 | `scripts/` | floorplan check, own checks of the final netlist, view checks, feed points, hand-off and ECO targets |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of 1.0, ECO 1, speed grade 1200 and the compact derivative, locked limits, IR feed points |
+| `signoff/` | sign-off configurations of 1.0, ECO 1, speed grade 1200, the compact and the low-power derivatives, locked limits, IR feed points |
 | `runs/` | table and records of the runs |
