@@ -132,6 +132,8 @@ run signed off. The trial route of two abutted copies ran for the compact
 abstract alone, which the low-power abstract equals. CI (``.ci/run`` on a
 clean clone of commit ``0e6ceca``, whose code is that of ``edfeb66``, with an
 empty HOME) passed 25 of 25 steps in 24.5 minutes on three cores beside this
-run; it was not timed on the eight cores that its steps take by default. DRC
+run, and on a clean clone of commit ``f719005``, which adds the documents of
+this release, in 11 minutes 54 seconds on the cores that its steps take by
+default, with the machine otherwise idle. DRC
 ran on the windows that sign-off draws. SRAM figures rest on typical-only
 views.
