@@ -5,6 +5,7 @@
 set top      hbu
 set out      $env(SYNTH_DIR)
 set platform $env(FLOW_HOME)/platforms/asap7
+source flow/macros.tcl
 set lib_dir  $platform/lib/NLDM
 
 set_thread_count $env(SYNTH_THREADS)
@@ -25,7 +26,7 @@ foreach vt $vts {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
@@ -35,7 +36,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 if {"SLVT" in $vts} {
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 
