@@ -49,10 +49,15 @@ MACRO_LIBERTY := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 # (runs/06-abutment.rst). Left empty, the floorplan is sized from the netlist.
 DIE_WIDTH ?= 211.68
 UTILIZATION ?= 0.53
-# Macro arrangement of flow/floorplan.py, and the top of the link pin band as
-# a share of the die height
+# Macro arrangement of flow/floorplan.py, the width of its setbacks from the
+# east and west edges where it has any, and the top of the link pin band as a
+# share of the die height
 ARRANGEMENT ?= row
+END_SETBACK ?=
 LINK_BAND_SHARE ?= 0.45
+
+# The layout scripts and synthesis read the masters of the level's macros.
+export FLOW_MACROS = $(MACROS)
 
 include tools/tools.mk
 include scripts/own_checks.mk
@@ -140,10 +145,10 @@ floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/floorplan_plan.tcl $(BUILD)/floorplan.json &: $(STAMPS)/floorplan_plan.sha256
 	python3 flow/floorplan.py --netlist $(BUILD)/1_synth.v $(foreach lef,$(LEFS),--lef $(lef)) \
 	    --utilization $(UTILIZATION) $(if $(DIE_WIDTH),--die-width $(DIE_WIDTH)) --arrangement $(ARRANGEMENT) \
-	    --tcl $(BUILD)/floorplan_plan.tcl --json $(BUILD)/floorplan.json
+	    $(if $(END_SETBACK),--end-setback $(END_SETBACK)) --tcl $(BUILD)/floorplan_plan.tcl --json $(BUILD)/floorplan.json
 
 $(STAMPS)/floorplan_plan.sha256: $(BUILD)/1_synth.v FORCE
-	+$(call stamp,$(BUILD)/1_synth.v flow/floorplan.py $(LEFS),UTILIZATION DIE_WIDTH ARRANGEMENT)
+	+$(call stamp,$(BUILD)/1_synth.v flow/floorplan.py $(LEFS),UTILIZATION DIE_WIDTH ARRANGEMENT $(if $(END_SETBACK),END_SETBACK))
 
 $(BUILD)/pins.tcl $(BUILD)/pins.json &: $(STAMPS)/pins.sha256
 	python3 flow/pins.py --netlist $(BUILD)/1_synth.v --floorplan $(BUILD)/floorplan.json \
@@ -304,8 +309,9 @@ signoff-bench:
 
 # Every stage of 1.0 is built again from the sources, then every check runs,
 # and then the same for ECO 1 on the new 1.0 layout, for speed grade 1200, for
-# the compact derivative and for the low-power derivative. LP_SIGNOFF_FLAGS
-# replaces SIGNOFF_FLAGS for the last, where it stays open.
+# the compact derivative, the low-power derivative and the deep-list
+# derivative. LP_SIGNOFF_FLAGS and DEEP_SIGNOFF_FLAGS replace SIGNOFF_FLAGS
+# for the last two, where one stays open.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds final-picture module-picture check-floorplan check-power-sources
@@ -315,27 +321,31 @@ signoff:
 	$(MAKE) g1200-signoff
 	$(MAKE) compact-signoff
 	$(MAKE) lp-signoff $(if $(LP_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(LP_SIGNOFF_FLAGS)")
+	$(MAKE) deep-signoff $(if $(DEEP_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(DEEP_SIGNOFF_FLAGS)")
 
-# The release run signs off 1.0, ECO 1, speed grade 1200, the compact
-# derivative and the low-power derivative with the release bars, on layouts
-# built from the sources into an empty folder, then builds the hand-off views
-# of the ECO's layout, of the grade and of both derivatives and checks them,
-# and gives the leakage of the four. The low-power derivative is signed off
-# with RELEASE_LP_FLAGS, the release bars unless it stays open.
-# Its log is build/release.log.
+# The release run signs off 1.0, ECO 1, speed grade 1200 and the three
+# derivatives with the release bars, on layouts built from the sources into an
+# empty folder, then builds the hand-off views of the ECO's layout, of the
+# grade and of the derivatives and checks them, and gives the leakage of the
+# five. The low-power and deep-list derivatives are signed off with
+# RELEASE_LP_FLAGS and RELEASE_DEEP_FLAGS, the release bars unless one stays
+# open. Its log is build/release.log.
 RELEASE_LP_FLAGS ?= --release
+RELEASE_DEEP_FLAGS ?= --release
 
 release:
 	mkdir -p build
 	{ git describe --always --dirty; \
-	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release LP_SIGNOFF_FLAGS="$(RELEASE_LP_FLAGS)" && \
+	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release LP_SIGNOFF_FLAGS="$(RELEASE_LP_FLAGS)" \
+	      DEEP_SIGNOFF_FLAGS="$(RELEASE_DEEP_FLAGS)" && \
 	  $(MAKE) --no-print-directory eco-handoff && \
 	  $(MAKE) --no-print-directory g1200-handoff && \
 	  $(MAKE) --no-print-directory compact-handoff && \
 	  $(MAKE) --no-print-directory lp-handoff && \
-	  $(MAKE) --no-print-directory eco-leakage g1200-leakage compact-leakage lp-leakage && \
+	  $(MAKE) --no-print-directory deep-handoff && \
+	  $(MAKE) --no-print-directory eco-leakage g1200-leakage compact-leakage lp-leakage deep-leakage && \
 	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(G1200_BUILD)/6_final.def \
-	      $(COMPACT_BUILD)/6_final.def $(LP_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
+	      $(COMPACT_BUILD)/6_final.def $(LP_BUILD)/6_final.def $(DEEP_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # ------------------------------------------------------------------------------
@@ -431,7 +441,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(G1200_BUILD) $(COMPACT_BUILD) $(LP_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(G1200_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(DEEP_BUILD)
 
 include scripts/handoff.mk
 include scripts/view_checks.mk
@@ -439,4 +449,5 @@ include scripts/eco.mk
 include scripts/grade.mk
 include scripts/compact.mk
 include scripts/compact_lp.mk
+include scripts/deep.mk
 include scripts/ir_offsets.mk

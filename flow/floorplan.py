@@ -51,7 +51,37 @@ MACRO_ROWS = {
         "channel", ("u_acc1", "R0"),
         "channel", ("u_acc2", "R0"),
     ],
+    # The deep-list derivative's fifteen macros stand in stacks of two. Each
+    # pair of mirrored stacks shares a channel, and the end stacks stand back
+    # from the link pins, which reach up beside them.
+    "deep": [
+        "setback", [("u_topo0", "MY"), ("u_topo1", "MY")],
+        "channel", [("u_topo2", "R0"), ("u_topo3", "R0")],
+        [("u_topo4", "MY"), ("u_topo5", "MY")],
+        "channel", [("u_topo6", "R0"), ("u_topo7", "R0")],
+        [("u_pos0", "MY"), ("u_pos1", "MY")],
+        "channel", [("u_pos2", "R0"), ("u_table", "R0")],
+        "channel", ("u_acc0", "R0"),
+        "channel", ("u_acc1", "R0"),
+        "channel", ("u_acc2", "R0"), "setback",
+    ],
+    # The same stacks with a channel at the west edge and one for each
+    # position stack, so that no channel faces more than two stacks of
+    # 64-bit macros.
+    "deep_spread": [
+        "channel", [("u_topo0", "R0"), ("u_topo1", "R0")],
+        [("u_topo2", "MY"), ("u_topo3", "MY")],
+        "channel", [("u_topo4", "R0"), ("u_topo5", "R0")],
+        [("u_topo6", "MY"), ("u_topo7", "MY")],
+        "channel", [("u_pos0", "R0"), ("u_pos1", "R0")],
+        "channel", [("u_pos2", "R0"), ("u_table", "R0")],
+        "channel", ("u_acc0", "R0"),
+        "channel", ("u_acc1", "R0"),
+        "channel", ("u_acc2", "R0"), "setback",
+    ],
 }
+
+GAPS = ("channel", "setback")
 
 
 def column(slot):
@@ -108,6 +138,8 @@ def main():
     parser.add_argument("--die-width", type=float, default=0.0,
                         help="fixed die width in um; 0 sizes the die from the netlist")
     parser.add_argument("--arrangement", choices=sorted(MACRO_ROWS), default="row")
+    parser.add_argument("--end-setback", type=float, default=0.0,
+                        help="width in um of each setback slot of the arrangement")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -133,7 +165,7 @@ def main():
     macro_area = sum(width * height for _, _, width, height in macros.values())
 
     macro_row = MACRO_ROWS[args.arrangement]
-    planned = [name for slot in macro_row if slot != "channel" for name, _ in column(slot)]
+    planned = [name for slot in macro_row if slot not in GAPS for name, _ in column(slot)]
     if sorted(planned) != sorted(macros):
         sys.exit(f"floorplan: macros {sorted(macros)} do not match the row {sorted(planned)}")
 
@@ -158,13 +190,17 @@ def main():
     core_width = core[2] - core[0]
 
     # Macro row
-    columns = [column(slot) for slot in macro_row if slot != "channel"]
+    columns = [column(slot) for slot in macro_row if slot not in GAPS]
     macro_width = sum(max(macros[name][2] for name, _ in stack) for stack in columns)
     channels = macro_row.count("channel")
-    back_gaps = sum(1 for first, second in zip(macro_row, macro_row[1:]) if "channel" not in (first, second))
+    setbacks = macro_row.count("setback")
+    if setbacks and args.end_setback <= 0:
+        sys.exit(f"floorplan: the arrangement {args.arrangement} needs --end-setback")
+    setback = snap_up(args.end_setback, SITE_WIDTH) if setbacks else 0.0
+    back_gaps = sum(1 for first, second in zip(macro_row, macro_row[1:]) if first not in GAPS and second not in GAPS)
     # Each column is snapped up to the site grid, so one site per column is held back.
     snapping = len(columns) * SITE_WIDTH
-    channel = snap_down((core_width - macro_width - back_gaps * BACK_GAP - snapping) / channels,
+    channel = snap_down((core_width - macro_width - back_gaps * BACK_GAP - snapping - setbacks * setback) / channels,
                         SITE_WIDTH)
     if channel < CHANNEL_MIN:
         sys.exit(f"floorplan: a core of {core_width:.2f} um leaves channels of {channel:.2f} um, "
@@ -174,11 +210,11 @@ def main():
     x = core[0]
     previous = "channel"
     for slot in macro_row:
-        if slot == "channel":
-            x += channel
+        if slot in GAPS:
+            x += channel if slot == "channel" else setback
             previous = slot
             continue
-        if previous != "channel":
+        if previous not in GAPS:
             x += BACK_GAP
         previous = slot
         x = snap_up(x, SITE_WIDTH)
@@ -193,9 +229,11 @@ def main():
     if x > core[2] + 1e-6:
         sys.exit(f"floorplan: the macro row ends at {x:.3f} um, east of the core")
 
-    # The last channel takes what the rounding left, so u_acc2 ends on the core edge.
+    # The last channel takes what the rounding left, so u_acc2 ends on the core
+    # edge, or a setback short of it.
     last = places["u_acc2"]
-    last["x"] = round(snap_down(core[2] - last["width"], SITE_WIDTH), 3)
+    east_gap = setback if macro_row[-1] == "setback" else 0.0
+    last["x"] = round(snap_down(core[2] - east_gap - last["width"], SITE_WIDTH), 3)
 
     plan = {
         "die": [0.0, 0.0, die_width, die_height],
@@ -206,6 +244,7 @@ def main():
         "macro_area_um2": round(macro_area, 3),
         "channel_min_um": CHANNEL_MIN,
         "channel_um": round(channel, 3),
+        "setback_um": round(setback, 3),
         "macros": places,
     }
     with open(args.json, "w") as out:

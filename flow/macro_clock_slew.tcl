@@ -5,6 +5,7 @@
 # One corner is loaded in a run, with the parasitics that sign-off extracted
 # for it, so that no corner's delays mix with another's.
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/macros.tcl
 set lib_dir  $platform/lib/NLDM
 set build    $::env(BUILD_DIR)
 set corner   $::env(SLEW_CORNER)
@@ -18,7 +19,7 @@ foreach vt $::env(FLOW_VTS) {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 

@@ -37,7 +37,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # ------------------------------------------------------------------------------
 # The SRAM supplies are M4 bars across the whole macro, reached by M5 straps.
-define_pdn_grid -macro -cells $macro_masters -name macros -voltage_domains CORE \
+define_pdn_grid -macro -cells $macros -name macros -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.00
 add_pdn_connect -grid macros -layers {M4 M5}

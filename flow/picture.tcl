@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/macros.tcl
 set build    $::env(BUILD_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,7 +12,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 if {[info exists ::env(FLOW_VTS)] && "SLVT" in $::env(FLOW_VTS)} {
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 read_def $build/$::env(PICTURE_STAGE).def

@@ -10,7 +10,7 @@
 # OpenROAD runs it, since it reads the stage's DEF.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
-set macros   {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
+source flow/macros.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef

@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set build    $::env(BUILD_DIR)
 set top      hbu
-set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
+source flow/macros.tcl
 
 # A speed grade names its own functional constraints and threshold voltages.
 set func_sdc constraints/hbu_func.sdc
@@ -27,7 +27,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 if {"SLVT" in $vts} {
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
-foreach macro $macro_masters {
+foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
 
@@ -51,7 +51,7 @@ foreach corner $corners {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
     }
-    foreach macro $macro_masters {
+    foreach macro $macros {
         read_liberty -corner $corner $lib_dir/$macro.lib
     }
 }

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/macros.tcl
 set lib_dir  $platform/lib/NLDM
 set build    $::env(BUILD_DIR)
 set views    $::env(VIEWS_DIR)
@@ -17,7 +18,7 @@ foreach vt $::env(FLOW_VTS) {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 

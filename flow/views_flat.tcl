@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/macros.tcl
 set lib_dir  $platform/lib/NLDM
 set views    $::env(VIEWS_DIR)
 set corners  {ss tt ff}
@@ -20,7 +21,7 @@ foreach corner $corners {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
     }
-    foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+    foreach macro $macros {
         read_liberty -corner $corner $lib_dir/$macro.lib
     }
 }

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/macros.tcl
 set lib_dir  $platform/lib/NLDM
 set build    $::env(BUILD_DIR)
 set views    $::env(VIEWS_DIR)
@@ -23,7 +24,7 @@ foreach vt $::env(FLOW_VTS) {
 }
 
 # The SRAM macros have one typical view, which serves every corner.
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 

@@ -217,10 +217,10 @@ def macro_boxes(design, masters):
     return boxes
 
 
-def check_macros(report, design, masters, core, stacked):
+def check_macros(report, design, masters, core, stacked, expected_order):
     boxes = macro_boxes(design, masters)
     order = [name for name, _ in sorted(boxes.items(), key=lambda item: (item[1]["box"][0], -item[1]["box"][1]))]
-    report.check("macro order", order == MACRO_ORDER, "west to east, then north to south: " + " ".join(order))
+    report.check("macro order", order == expected_order, "west to east, then north to south: " + " ".join(order))
 
     # A stacked macro sits right under another one, on the same west edge.
     misplaced = []
@@ -271,7 +271,7 @@ def check_macros(report, design, masters, core, stacked):
                  (f", such as {intruders[0]}" if intruders else ""))
 
 
-def check_pins(report, design, masters, limits, below_macros):
+def check_pins(report, design, masters, limits, below_macros, clearance):
     left, bottom, right, top = design["die"]
     wrong = []
     for name, pin in design["pins"].items():
@@ -317,6 +317,26 @@ def check_pins(report, design, masters, limits, below_macros):
         report.check("link band", not high,
                      f"link pins up to y = {highest:.3f} um, keep-outs from {ceiling:.3f} um" +
                      (f"; {len(high)} above, such as {high[0]}" if high else ""))
+
+    # Where macros reach down beside the link pins, every keep-out in the
+    # pins' band stands back from the edge by the clearance.
+    if clearance is not None:
+        links = [pin for name, pin in design["pins"].items() if port_base(name) in WEST_PORTS + EAST_PORTS]
+        low = min(pin["y"] for pin in links)
+        high = max(pin["y"] for pin in links)
+        nearest = []
+        for name, macro in macro_boxes(design, masters).items():
+            x0, y0, x1, y1 = macro["box"]
+            if overlap(low, high, y0 - MACRO_KEEP_OUT, y1 + MACRO_KEEP_OUT):
+                nearest.append((x0 - MACRO_KEEP_OUT - left, name))
+                nearest.append((right - x1 - MACRO_KEEP_OUT, name))
+        close = [f"{name} {gap:.2f} um" for gap, name in sorted(nearest) if gap < clearance]
+        least = min(nearest)[0] if nearest else None
+        report.check("link clearance", not close,
+                     f"link pins from y = {low:.3f} to {high:.3f} um, " +
+                     (f"nearest keep-out in their band {least:.2f} um from the edge, bound {clearance:.1f} um"
+                      if nearest else "no keep-out in their band") +
+                     (f"; too close: {', '.join(close[:4])}" if close else ""))
 
     top_layer = LAYERS.index(limits["routing"]["top_layer"])
     supply_layer = limits["routing"]["top_supply_layer"]
@@ -405,6 +425,11 @@ def main():
                         help="macros that sit under another macro instead of on the north edge")
     parser.add_argument("--link-band-below-macros", action="store_true",
                         help="every link pin lies south of every macro keep-out")
+    parser.add_argument("--link-clearance", type=float,
+                        help="least distance in um from the east and west edges to a macro keep-out "
+                             "beside the link pins")
+    parser.add_argument("--macro-order", nargs="+", default=MACRO_ORDER,
+                        help="macros west to east, then north to south")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -415,8 +440,8 @@ def main():
 
     report = Report()
     core = check_outline(report, placed, floorplan, masters, limits, args.utilization_max, args.utilization_min)
-    check_macros(report, placed, masters, core, args.stacked)
-    check_pins(report, placed, masters, limits, args.link_band_below_macros)
+    check_macros(report, placed, masters, core, args.stacked, args.macro_order)
+    check_pins(report, placed, masters, limits, args.link_band_below_macros, args.link_clearance)
     check_routing_settings(report, args.flow, limits)
     check_scan(report, placed)
 

@@ -10,9 +10,9 @@ LP_OWN         := build/own-compact-lp
 LP_SIGNOFF_OUT := build/signoff/hbu_compact_lp
 LP_STAMPS      := $(LP_BUILD)/inputs
 
-# The patches in eco/ after those of release 1.1 are the derivative's: they
-# are applied to a copy of the patched sources of ECO 1, for this level alone.
-LP_PATCHES := $(filter-out $(ECO_PATCHES),$(sort $(wildcard eco/*.patch)))
+# The patches of release 1.4 are the derivative's: they are applied to a copy
+# of the patched sources of ECO 1, for this level alone.
+LP_PATCHES := eco/0006-macro-clock-gates.patch eco/0007-ingress-flit-gate.patch eco/0008-shared-stage-gates.patch
 
 # The RTL list is read when the copy exists, so it is taken in the shell.
 LP_RTL = $(LP_SOURCE)/rtl/hbu_pkg.sv $$(LC_ALL=C ls $(LP_SOURCE)/rtl/*.sv | grep -v '/hbu_pkg.sv$$' | tr '\n' ' ')

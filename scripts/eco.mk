@@ -4,7 +4,7 @@
 
 ECO_BUILD   := build/eco1
 ECO_SOURCE  := $(ECO_BUILD)/src
-# The patches of release 1.1; those after them are the low-power derivative's.
+# The patches of release 1.1; those after them belong to the derivatives.
 ECO_PATCHES := eco/0001-late-write-flag.patch eco/0002-design-description.patch eco/0003-late-write-model.patch \
                eco/0004-late-write-testbench.patch eco/0005-late-write-run.patch
 ECO_COPIED  := rtl tb model tests design.json

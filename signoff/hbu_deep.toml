@@ -1,0 +1,58 @@
+# =============================================================================
+# hbu_deep.toml : sign-off configuration of the deep-list derivative
+# =============================================================================
+
+include = ["signoff/hbu_deep.limits.toml"]
+design  = "build/deep/design.json"
+patience = 3
+
+# -----------------------------------------------------------------------------
+# Layout files
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/deep/1_synth.v"
+def   = "build/deep/6_final.def"
+gds   = "build/deep/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Ports and pins of release 1.0
+# -----------------------------------------------------------------------------
+[frozen]
+start  = "build/hbu/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the derivative drops into the slot of release 1.0, so abutted copies of either release line up"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hbu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hbu_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after global placement, so the RTL ties scan_out low"
