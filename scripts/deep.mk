@@ -21,15 +21,23 @@ DEEP_MACROS := fakeram7_256x34 fakeram_256x64 fakeram_256x128
 DEEP_RTL = $(DEEP_SOURCE)/rtl/hbu_pkg.sv $$(LC_ALL=C ls $(DEEP_SOURCE)/rtl/*.sv | grep -v '/hbu_pkg.sv$$' | tr '\n' ' ')
 
 # Outline and pins of release 1.0, with the macros in stacks of two along the
-# north edge. The end stacks stand back from the east and west edges, beside
-# which the link pins reach up to y = 59.7 um.
-DEEP_ARRANGEMENT ?= deep
+# north edge, beside which the link pins reach up to y = 59.7 um. The channel
+# at the west edge and the setback at the east keep every keep-out 10 um or
+# more from the pins. Of the two arrangements tried, the one with a channel
+# for each position stack placed with 41 ps and clock-tree timing with 45 ps
+# less negative slack, and 2% fewer cells (runs/18-deep.rst, Section 2).
+DEEP_ARRANGEMENT ?= deep_spread
 DEEP_END_SETBACK ?= 12
 DEEP_STACKED     := u_topo1 u_topo3 u_topo5 u_topo7 u_pos1 u_table
 DEEP_ORDER       := u_topo0 u_topo1 u_topo2 u_topo3 u_topo4 u_topo5 u_topo6 u_topo7 \
                     u_pos0 u_pos1 u_pos2 u_table u_acc0 u_acc1 u_acc2
 DEEP_FLOORPLAN_CHECK := --utilization-max 66 --stacked $(DEEP_STACKED) --macro-order $(DEEP_ORDER) \
                         --link-clearance 10
+
+# Feed points of the IR analysis: the offset of the chip's bump array with
+# the highest drop of all that the copies see
+DEEP_POWER_SOURCES := signoff/hbu_deep.power.toml
+DEEP_BUMP_FLAGS    := --level hbu_deep --copy 4 --row 3 --worst
 
 # Tree, repair, synthesis and equivalence settings of the low-power derivative
 DEEP_PORT_DUMP := $(DEEP_BUILD)/workload_ports.vcd
@@ -40,7 +48,8 @@ DEEP_MAKE = $(MAKE) --no-print-directory BUILD=$(DEEP_BUILD) RTL="$(DEEP_RTL)" M
             CTS_MAX_SKEW=$(LP_CTS_MAX_SKEW) OPT_CONFIG="$(LP_OPT_CONFIG)" EQUIV_THREADS=$(LP_EQUIV_THREADS) \
             SYNTH_POWER=$(LP_SYNTH_POWER) SYNTH_ACTIVITY=$(DEEP_PORT_DUMP) SYNTH_ACTIVITY_SCOPE=hbu_port_dump/tb \
             SIGNOFF=$(DEEP_SIGNOFF) OWN=$(DEEP_OWN) SIGNOFF_OUT=$(DEEP_SIGNOFF_OUT) LIMITS=$(DEEP_LIMITS) \
-            FLOORPLAN_CHECK_FLAGS="$(DEEP_FLOORPLAN_CHECK)"
+            FLOORPLAN_CHECK_FLAGS="$(DEEP_FLOORPLAN_CHECK)" BAD_FLOORPLAN=tests/cases/floorplan_deep_bad \
+            POWER_SOURCES=$(DEEP_POWER_SOURCES) BUMP_FLAGS="$(DEEP_BUMP_FLAGS)"
 
 .PHONY: deep-source deep-design deep-signoff-function deep-signoff-bench deep-check-pins deep-handoff \
         deep-signoff deep-power-table

@@ -2,7 +2,7 @@
 # hbu_deep.toml : sign-off configuration of the deep-list derivative
 # =============================================================================
 
-include = ["signoff/hbu_deep.limits.toml"]
+include = ["signoff/hbu_deep.limits.toml", "signoff/hbu_deep.power.toml"]
 design  = "build/deep/design.json"
 patience = 3
 
