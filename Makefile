@@ -427,7 +427,8 @@ CI_STEPS := signoff-bench eco-signoff-bench place equivalence early check-floorp
             g1200-check-power-sources compact-signoff-function compact-early compact-equivalence \
             compact-check-floorplan compact-check-floorplan-bad compact-check-power-sources \
             lp-signoff-function lp-early lp-equivalence lp-check-floorplan lp-check-pins \
-            lp-check-power-sources
+            lp-check-power-sources deep-signoff-bench deep-early deep-equivalence deep-check-floorplan \
+            deep-check-floorplan-bad deep-check-pins deep-check-power-sources
 
 # Every step runs, also after a failure, so one run shows all that fails.
 ci:

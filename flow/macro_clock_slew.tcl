@@ -72,6 +72,13 @@ foreach inst [get_cells *] {
 }
 puts $out [format "registers %d, mean clock arrival %.1f ps, corner %s" $count $mean $corner]
 close $out
-if {$found != 9} {
-    error "macro_clock_slew: $found macro clock pins found, 9 expected"
+# Every macro instance of the layout must have been reported.
+set expected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        incr expected
+    }
+}
+if {$expected == 0 || $found != $expected} {
+    error "macro_clock_slew: $found macro clock pins found, $expected macros in the layout"
 }

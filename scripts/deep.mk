@@ -52,7 +52,7 @@ DEEP_MAKE = $(MAKE) --no-print-directory BUILD=$(DEEP_BUILD) RTL="$(DEEP_RTL)" M
             POWER_SOURCES=$(DEEP_POWER_SOURCES) BUMP_FLAGS="$(DEEP_BUMP_FLAGS)"
 
 .PHONY: deep-source deep-design deep-signoff-function deep-signoff-bench deep-check-pins deep-handoff \
-        deep-signoff deep-power-table
+        deep-signoff deep-power-table deep-power-deep-run deep-frozen-start
 
 ifneq ($(BUILD),$(DEEP_BUILD))
 
@@ -144,15 +144,38 @@ deep-handoff: $(DEEP_BUILD)/design.json
 # layout, so the derivative is signed off after 1.0 in the same build folder.
 deep-signoff: $(DEEP_BUILD)/design.json $(DEEP_PORT_DUMP)
 	+$(DEEP_MAKE) gds final-picture module-picture check-floorplan check-power-sources
+	$(MAKE) --no-print-directory deep-frozen-start
 	taskset -c $(TOOL_CPUS) signoff run $(DEEP_SIGNOFF) $(SIGNOFF_FLAGS)
 	+$(DEEP_MAKE) own-checks own-checks-bad macro-clock-slew
 	+$(MAKE) --no-print-directory deep-power-table
+
+# Start of the frozen check: release 1.0's final DEF without its 256x32
+# topology banks, which this level's macro views cannot read
+deep-frozen-start: $(BUILD)/6_final.odb | $(DEEP_BUILD)
+	python3 scripts/frozen_start.py --def $(BUILD)/6_final.def --drop-master fakeram7_256x32 \
+	    --output $(DEEP_BUILD)/frozen_start.def
 
 # Power by group, by unit and by clock gate, from sign-off's power run
 deep-power-table:
 	python3 scripts/power_table.py --run $(DEEP_SIGNOFF_OUT) --netlist $(DEEP_BUILD)/6_final.v \
 	    --label hbu_deep --json $(DEEP_BUILD)/power_table.json > $(DEEP_BUILD)/power_table.txt
 	cat $(DEEP_BUILD)/power_table.txt
+
+# Power at TT on the deep-list run (+test=deep, 2,048 triplets among other
+# steps), beside that of the workload run that sign-off holds to the goals:
+# the configuration with its power workload changed, sign-off's power check
+# alone.
+DEEP_RUN_OUT := $(DEEP_SIGNOFF_OUT)-deep-run
+
+deep-power-deep-run: $(DEEP_BUILD)/design.json
+	sed 's/^workload = "+test=workload"$$/workload = "+test=deep +seed=11"/' $(DEEP_POWER_SOURCES) \
+	    > $(DEEP_BUILD)/deep_run.power.toml
+	grep -q '^workload = "+test=deep' $(DEEP_BUILD)/deep_run.power.toml
+	sed 's|"$(DEEP_POWER_SOURCES)"|"$(DEEP_BUILD)/deep_run.power.toml"|' $(DEEP_SIGNOFF) > $(DEEP_BUILD)/hbu_deep.toml
+	taskset -c $(TOOL_CPUS) signoff run $(DEEP_BUILD)/hbu_deep.toml --only power --out $(DEEP_RUN_OUT)
+	python3 scripts/power_table.py --run $(DEEP_RUN_OUT) --netlist $(DEEP_BUILD)/6_final.v \
+	    --label "hbu_deep, deep-list run" > $(DEEP_BUILD)/power_table_deep_run.txt
+	cat $(DEEP_BUILD)/power_table_deep_run.txt
 
 deep-signoff-function: $(DEEP_BUILD)/design.json
 	taskset -c $(TOOL_CPUS) signoff run $(DEEP_SIGNOFF) --only lock,design --out $(DEEP_SIGNOFF_OUT)-function

@@ -17,8 +17,12 @@ gds   = "build/deep/6_final.gds"
 # -----------------------------------------------------------------------------
 # Ports and pins of release 1.0
 # -----------------------------------------------------------------------------
+# The check reads its start with this level's macro views, which have no
+# 256x32 bank, so the start is release 1.0's final DEF without its two
+# topology banks (make deep-frozen-start); die, rows, pins and every other
+# cell are those of release 1.0.
 [frozen]
-start  = "build/hbu/6_final.def"
+start  = "build/deep/frozen_start.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the derivative drops into the slot of release 1.0, so abutted copies of either release line up"
 
