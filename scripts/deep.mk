@@ -35,9 +35,10 @@ DEEP_FLOORPLAN_CHECK := --utilization-max 66 --stacked $(DEEP_STACKED) --macro-o
                         --link-clearance 10
 
 # Feed points of the IR analysis: the offset of the chip's bump array with
-# the highest drop of all that the copies see
+# the highest drop of all that the copies see (copy 9 of row 2, 0.883% on VSS
+# of 48 offsets, doc/integration.rst, Section 13)
 DEEP_POWER_SOURCES := signoff/hbu_deep.power.toml
-DEEP_BUMP_FLAGS    := --level hbu_deep --copy 4 --row 3 --worst
+DEEP_BUMP_FLAGS    := --level hbu_deep --copy 9 --row 2 --worst
 
 # Tree, repair, synthesis and equivalence settings of the low-power derivative
 DEEP_PORT_DUMP := $(DEEP_BUILD)/workload_ports.vcd
@@ -174,7 +175,7 @@ deep-power-deep-run: $(DEEP_BUILD)/design.json
 	sed 's|"$(DEEP_POWER_SOURCES)"|"$(DEEP_BUILD)/deep_run.power.toml"|' $(DEEP_SIGNOFF) > $(DEEP_BUILD)/hbu_deep.toml
 	taskset -c $(TOOL_CPUS) signoff run $(DEEP_BUILD)/hbu_deep.toml --only power --out $(DEEP_RUN_OUT)
 	python3 scripts/power_table.py --run $(DEEP_RUN_OUT) --netlist $(DEEP_BUILD)/6_final.v \
-	    --label "hbu_deep, deep-list run" > $(DEEP_BUILD)/power_table_deep_run.txt
+	    --label hbu_deep --workload "the deep-list run (+test=deep)" > $(DEEP_BUILD)/power_table_deep_run.txt
 	cat $(DEEP_BUILD)/power_table_deep_run.txt
 
 deep-signoff-function: $(DEEP_BUILD)/design.json

@@ -95,7 +95,8 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--netlist", required=True, help="final netlist of the level")
     parser.add_argument("--clock", default="clk")
-    parser.add_argument("--label", required=True, help="level and run named in the tables")
+    parser.add_argument("--label", required=True, help="level named in the tables")
+    parser.add_argument("--workload", default="the workload run", help="run whose activity the power takes")
     parser.add_argument("--json", help="figures as JSON")
     parser.add_argument("--gates", type=int, default=12, help="clock gates listed, by power")
     arguments = parser.parse_args()
@@ -178,7 +179,7 @@ def main():
 
     cells_mw = sum(power_by_class.values())
     allowance = figures["macro_power_mw"] - sum(power for _, _, power in macros)
-    print(f"Power of {arguments.label} at TT on the workload run (sign-off's power run, mW)")
+    print(f"Power of {arguments.label} at TT on {arguments.workload} (sign-off's power run, mW)")
     print()
     print(f"  power_mw                 {figures['power_mw']:8.3f}")
     print(f"  macro_power_mw           {figures['macro_power_mw']:8.3f}  (allowance {allowance:.3f}, Liberty views {figures['macro_power_mw'] - allowance:.3f})")
