@@ -492,3 +492,104 @@ in the table below.
      - Accepted: the tree saves more than the hold buffers cost.
      - the power by class in the run record, and sign-off's hold at SS, TT
        and FF
+
+
+7  Deep-list derivative
+=======================
+
+The review of the plan of the deep-list derivative found the serious fault
+of row DR-20 and the three minor ones of rows DR-21 to DR-23. Row D-1 is the
+plan's own requirement on parity errors, and rows D-2 to D-4 were found by
+the project while building and testing the derivative (``runs/18-deep.rst``).
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-20
+     - With the count taking bits [11:0] at all times, the workload run of
+       release 1.1 (count 513 to 1,023), the case ``edge`` (count 1,000) and
+       the scrambled loads (random bits [63:10]) issue triplets from banks
+       never written, the status counts no longer add up, the SRAM enable
+       rule fails and the power run no longer compares with
+       ``hbu_compact_lp``. Noise flits land in 0x1000 to 0x17FF about 3% of
+       the time.
+     - serious
+     - ``LIST_DEEP`` (0x0406, bit 0, reset 0) turns on the 12-bit count, the
+       range 0x1000 to 0x17FF and ``PARITY_INJECT``; while it is clear the
+       unit decodes as release 1.1 (Section 21.2 of the specification).
+     - the eleven runs of release 1.1, with their locked cases and expected
+       values, on the derivative's RTL and on its synthesized and final
+       netlists in sign-off, none exempt; the noise of the new run stays off
+       0x0405, 0x0406, 0x1000 to 0x17FF and the map of release 1.1
+   * - DR-21
+     - At release 1.1's overhead a 2,048-triplet list takes 4,147 cycles
+       against 4,171, so a stall of three cycles at each of the seven bank
+       switches would pass.
+     - minor
+     - The new run also measures the 256-triplet prefix of the same list,
+       and a goal holds the difference to 1,792 intervals.
+     - the goal ``deep_sustained_ratio`` in sign-off (1.000), and the new run,
+       which fails on a stall of one cycle at each bank switch
+   * - DR-22
+     - The utilization in release 1.0's outline was taken over the die.
+     - minor
+     - Over the core it is 61.9% when placed (cells, scan swap and macros),
+       and the floorplan check of the derivative holds at most 66%.
+     - the floorplan check (``make deep-check-floorplan``) and its faulty
+       case ``tests/cases/floorplan_deep_bad``
+   * - DR-23
+     - The power goals of the derivative were not stated: fifteen macros add
+       5.9 mW of fixed allowance and the six more banks' view leakage 0.8 mW.
+     - minor
+     - The goals are at most 46.0 mW for the unit and 11.5 mW for the
+       standard cells on the workload run, in the locked limits.
+     - the goals ``power_mw`` and ``cell_power_mw`` in sign-off, and the power
+       by group in the run record
+   * - D-1
+     - A single and a double adjacent parity error must be detected on the
+       first and the last triplet of a bank, the triplet add nothing and
+       count as skipped, the flag be set for that step alone, and
+       ``PARITY_INJECT`` clear after one write and on reset.
+     - requirement
+     - Parity of the even and of the odd word bits, each in its own bit.
+     - the new run (errors planted with 01, 10 and 11 on triplets 0, 255,
+       511, 1,024, 1,535, 1,792 and 2,047, a step after the repair, a reset
+       with an injection pending), and sign-off's mutants on the new logic
+   * - D-2
+     - The testbench of release 1.1 knows nine SRAM instances. On the
+       derivative's RTL all eleven runs fail, each on one bookkeeping error
+       ("6 unknown instances"), with every flit correct, since ``u_topo2``
+       to ``u_topo7`` are clocked through the reset and report to its SRAM
+       enable rule.
+     - serious
+     - ``eco/0012`` gives the rule fifteen memories and owes each step's
+       reads to the bank of each triplet. The stimulus, cases and expected
+       values of the eleven runs are unchanged.
+     - the eleven runs on the patched testbench, on RTL and both netlists
+   * - D-3
+     - The noise flits of release 1.1's runs draw addresses from 0x0405 to
+       0xFFFF with random data. About one such flit in 129,000 would write
+       0x0406 with bit 0 set and turn on the deep decode in an old run. The
+       fixed seeds of the eleven runs do not reach it in either simulator.
+     - minor
+     - None: the testbench of release 1.1 and its cases are locked. A run
+       that did so would fail, not pass wrongly.
+     - listed in the README as a known weakness
+   * - D-4
+     - The frozen check reads its start layout with the level's macro
+       views; release 1.0's final DEF names ``fakeram7_256x32``, which the
+       derivative's views do not hold, and the check stopped on it.
+     - minor
+     - The start is release 1.0's final DEF without its two topology banks
+       (``scripts/frozen_start.py``); die, rows, pins and all other cells
+       are release 1.0's, and ports, pins, pin order and outline are held.
+     - sign-off's frozen check, ``make deep-check-pins`` (pin script output
+       equal to that of ``hbu``) and the view check of the abstract's pins
+       against release 1.0's abstract

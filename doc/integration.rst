@@ -975,3 +975,155 @@ build; the other views equal those built before the release run.
 
 The layout behind them is ``build/compact_lp/6_final.def``, SHA-256
 ``9c48d354c09ad5ec54c6af279c5ce12b5718055eef38528d4578f73f1a42d45c``.
+
+
+13  Deep-list derivative
+========================
+
+The deep-list derivative (level ``hbu_deep``) is the low-power unit of
+Section 12 with a topology list of up to 2,048 triplets, in eight banks whose
+words carry two parity bits (*HBU specification*, Section 21). It has the
+outline, ports, pins and pin positions of release 1.0, so a copy drops into
+any slot of a row of release 1.0 copies, and Sections 4 to 6 hold for it as
+they stand. The figures of this section are sign-off's and the view checks'
+from the release run of release 1.5 (``runs/19-release-1.5.rst``), and the
+drop at the bump offsets is from run 18 on the same final DEF.
+
+13.1  Programming the deep list
+-------------------------------
+
+A host written for release 1.1 runs unchanged: ``LIST_DEEP`` resets to 0, and
+while it is 0 the unit decodes every configuration flit as release 1.1 does,
+with the count clamped at 512. To use the deep list, software writes 1 to
+``LIST_DEEP`` (0x0406) first, then writes the triplets through 0x1000 to
+0x17FF (triplet *t* at 0x1000 + *t*) and the count to ``TRIPLET_COUNT``
+(bits [11:0], clamped at 2,048 when the step starts). The registers added are
+given in the table below; every other address is that of *HBU interface*,
+Section 6.
+
+===============  ===============  =============================================
+Address          Register         Data
+===============  ===============  =============================================
+0x0405           PARITY_INJECT    [1:0] XORed into the parity bits of the next
+                                  topology write, then cleared; decoded only
+                                  with ``LIST_DEEP`` set
+0x0406           LIST_DEEP        [0] deep list: range 0x1000 to 0x17FF, 12-bit
+                                  count, ``PARITY_INJECT``; reset 0
+0x1000-0x17FF    topology         word of triplet *a* in bank *a* / 256;
+                                  decoded only with ``LIST_DEEP`` set
+===============  ===============  =============================================
+
+A write to ``LIST_DEEP`` takes effect for the flits after it, and the step
+uses the value that it holds on entering COMPUTE. The addresses 0x0000 to
+0x01FF keep writing triplets 0 to 511 in either setting.
+
+13.2  Status flit and parity
+----------------------------
+
+The status flit keeps every field of *HBU interface*, Section 6, in place.
+The five outcome counts are 12 bits wide: bits [9:0] stay where they were,
+and bits [11:10] of the computed, skipped, out-of-range, zero-distance and
+beyond-cutoff counts are payload bits [108:107], [110:109], [112:111],
+[114:113] and [116:115]. Bit 117 is the parity flag of the step, and bits
+[119:118] are zero.
+
+The unit writes two parity bits with every topology word and checks them on
+every read. A triplet whose word fails is not computed: it adds nothing to
+the forces and the energy sum and counts as skipped, and the status flit of
+that step has bit 117 set. The forces of such a step lack that triplet, so
+software that sees the flag reloads the topology list (all of it, since the
+flag does not say which word failed) and runs the step again. The flag is
+cleared when the next step starts. ``PARITY_INJECT`` lets a test plant an
+error in one word through the normal write path: 01 or 10 plants a single
+error, 11 a double one. The injection clears after one topology write and on
+reset.
+
+13.3  Clock and budgets
+-----------------------
+
+The budgets are those of Section 4.1. The port skew at the port registers is
+14.2 ps at SS (limit 30 ps). The mean clock arrival at the registers is
+254.8 ps at SS, 184.5 ps at TT and 144.6 ps at FF without a driver on
+``clk``. The worst hold at FF is +8.5 ps, inside the block on a delay chain of
+the force pipeline, so the west flit inputs keep at least that (aim +5 ps;
+``hbu_compact_lp``: +2.9 ps). Timed flat, two abutted copies give the slacks
+of the table below (``hbu.v`` and ``hbu.spef`` of the views, at 941 ps).
+
+======  ===========================  ==========================  ===================  ==================
+Corner  Flit and valid, setup (ps)   Flit and valid, hold (ps)   Credit, setup (ps)   Credit, hold (ps)
+======  ===========================  ==========================  ===================  ==================
+SS      315.2                        203.0                       429.3                311.4
+TT      512.4                        127.2                       587.9                209.4
+FF      624.9                        82.6                        674.1                152.8
+======  ===========================  ==========================  ===================  ==================
+
+A row that mixes release 1.0 and deep-list copies abuts on the same pins, and
+the link between them was not timed flat.
+
+13.4  Bumps and drop
+--------------------
+
+The drop was analysed at the offset of each of the 48 copies of the array,
+as in Section 11.3, on the derivative's final DEF. The drop of VDD at each
+copy (west to east from 0) and row (south to north from 0) is given in the
+table below, in percent of the 0.7 V supply.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     0.767  0.766  0.794  0.767  0.762  0.740  0.774  0.695  0.728  0.782  0.742  0.778
+1     0.784  0.807  0.814  0.816  0.788  0.805  0.770  0.776  0.764  0.799  0.798  0.810
+2     0.773  0.800  0.792  0.797  0.757  0.772  0.780  0.731  0.754  0.792  0.775  0.776
+3     0.816  0.797  0.842  0.806  0.822  0.799  0.803  0.777  0.777  0.831  0.798  0.843
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The drop of VSS is given in the table below.
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     0.817  0.826  0.828  0.796  0.766  0.829  0.741  0.816  0.793  0.837  0.804  0.805
+1     0.779  0.786  0.790  0.759  0.801  0.719  0.821  0.719  0.825  0.759  0.808  0.798
+2     0.864  0.841  0.857  0.821  0.750  0.874  0.747  0.876  0.825  0.883  0.821  0.835
+3     0.784  0.814  0.812  0.768  0.839  0.752  0.862  0.761  0.864  0.779  0.847  0.802
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The worst offset is that of copy 9 of row 2, with 0.883% (6.18 mV) on VSS at
+a clock leaf buffer at (89.7, 101.0) um, in the channel beside the position
+copies, and its feed points are those that sign-off checks
+(``signoff/hbu_deep.power.toml``). There the block leaves 1.12% of the 2% to
+the chip's grid. Release 1.1 in the same outline reaches 1.72% (Section
+11.3); the gated macros draw less at full rate in the views, while the
+allowance of the fifteen macros is fixed. The figures rest on the macro power
+of the limits (0.96 mW for each 256 by 34 bank) and on the macros'
+typical-only views, and are estimates.
+
+13.5  Power, scan and spare cells
+---------------------------------
+
+The power by group at TT is given in the table below, on the workload run of
+release 1.1 (the figure that sign-off holds to the goals) and on the
+derivative's own run ``+test=deep`` (48.3 us, mostly steps of 1,500 to 2,048
+triplets), beside ``hbu_compact_lp`` (sign-off's power runs; the allowance is
+the macro power of the limits, added by sign-off to each macro instance).
+
+=====================================  ==============  ==============  ================
+Item                                   Deep, workload  Deep, own run   Low power
+=====================================  ==============  ==============  ================
+power at TT (mW)                       45.5            56.5            38.5
+macro allowance (mW)                   23.1            23.1            17.2
+macro views (mW)                       11.3            15.6            10.5
+standard cells (mW)                    11.1            17.9            10.8
+  of which the clock (mW)              1.99            3.06            1.80
+  sequential (mW)                      3.97            6.57            3.93
+  combinational (mW)                   5.16            8.23            5.06
+cell leakage at TT, make leakage (uW)  17.9            17.9            18.4
+cell leakage at SS, make leakage (uW)  192.3           192.3           197.4
+wire length (um)                       318,179         318,179         281,670
+48 copies at TT (W)                    2.18            2.71            1.85
+=====================================  ==============  ==============  ================
+
+Its scan chains are 16 of 600 to 601 flops, in the pin order of Section 6 at
+the positions of release 1.0; they differ in their members from those of
+every earlier level, so test patterns must be generated for the derivative.
+It holds 81 groups of spare cells (729 cells).

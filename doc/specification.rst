@@ -1645,3 +1645,232 @@ script places them from the same netlist ports and floorplan, and
 The drop is analysed again at all 48 offsets of the chip's bump array, since
 the layout is new, and the worst is signed off (*HBU integration notes*,
 Section 12).
+
+
+21  Deep-list derivative
+========================
+
+The deep-list derivative is level ``hbu_deep``: the low-power unit of
+Section 20 with a topology list of up to 2,048 triplets instead of 512, held
+in eight 256 by 34 macros whose words carry two parity bits. Denser
+hydrogen-bond networks need up to eight triplets a bead, and the list stays
+resident for many steps, so a flipped bit in it is caught and reported
+instead of corrupting forces until the next reload. It runs at 941 ps at SS,
+0.63 V, 100 C, in the outline, pins and pin positions of release 1.0, so that
+a copy drops into a slot of release 1.0. Its build folder is ``build/deep``
+and its sign-off configuration ``signoff/hbu_deep.toml``.
+
+21.1  Targets
+-------------
+
+Every target of ``hbu_compact_lp`` holds, but for the outline and the power
+goals. The targets that differ are given in the table below.
+
+=============================================  ================================
+Target                                         Deep-list derivative
+=============================================  ================================
+outline, pins and pin positions                those of release 1.0
+                                               (211.68 x 141.12 um)
+list of the workload run                       at most 549.5 intervals,
+                                               sustained ratio at most 1.0
+2,048-triplet list                             at most 2,085.5 intervals
+2,048-triplet list against its 256-triplet     at most 1.0 (no stall at a
+prefix, (N2048 - N256) / (1,792 intervals)     bank switch)
+power at TT, workload run                      at most 46.0 mW
+standard cells at TT, workload run             at most 11.5 mW
+link pins                                      every macro keep-out in their
+                                               band 10 um or more from the
+                                               edge
+hold slack at the west flit port registers,    aim +5 ps
+FF
+=============================================  ================================
+
+The power goals take sign-off's fixed allowance of 0.96 mW for each 256 by 34
+bank at full rate, the 0.9 mW of a 256 by 32 macro scaled by the word width,
+which is an estimate.
+
+21.2  Topology list
+-------------------
+
+Triplet *t* is held in bank *t* / 256 (``u_topo0`` to ``u_topo7``) at word
+*t* mod 256. Bits [31:0] of a word are the topology word of release 1.1
+(Section 6), taken from data bits [31:0] of the configuration flit; data bits
+[63:32] are ignored. Bit 32 is the even parity of word bits 0, 2, ..., 30
+and bit 33 that of bits 1, 3, ..., 31, both computed by the unit, so any
+single flipped bit and any two flipped neighbours are detected.
+
+The register ``LIST_DEEP`` selects the decode of the configuration flits. It
+resets to 0, and while it is 0 every flit is decoded exactly as in release
+1.1, so that a host written for release 1.1, which may rely on the clamp at
+512 and on the ignored bits and addresses, sees the same results. The decode
+of a flit follows the value of ``LIST_DEEP`` when the flit is decoded, so a
+write to it governs the flits after it. The address map of the derivative is
+given in the table below; the other addresses are those of Section 6.
+
+===============  ===============  =============================================
+Address          Target           Data
+===============  ===============  =============================================
+0x0000-0x01FF    ``u_topo0-1``    topology word of triplet *a*, either setting
+0x0401           TRIPLET_COUNT    [11:0] triplets of the step
+0x0405           PARITY_INJECT    [1:0] XORed into bits [33:32] of the next
+                                  topology write; with ``LIST_DEEP`` set only
+0x0406           LIST_DEEP        [0] deep list, either setting
+0x1000-0x17FF    ``u_topo0-7``    topology word of triplet *a*; with
+                                  ``LIST_DEEP`` set only
+===============  ===============  =============================================
+
+``TRIPLET_COUNT`` holds bits [11:0] of its data. On entering COMPUTE the unit
+samples ``LIST_DEEP`` with the other registers, and the step issues
+min(``TRIPLET_COUNT``, 2,048) triplets with it set, or min(bits [9:0], 512)
+with it clear. ``PARITY_INJECT`` applies to the next topology write through
+either range and clears in the cycle that write is stored in its bank. A
+second write to it before then replaces the value, and reset clears it, so
+software and the testbench can plant an error without reaching into a
+macro.
+
+Every word read for a step is checked in both settings. A word whose bit 32
+or bit 33 differs from the parity of its bits [31:0] is treated as a triplet
+with its skip flag set: it adds nothing, counts as skipped and touches the
+memories that a skipped triplet touches. It also sets the parity flag of the
+step.
+
+21.3  Status flit
+-----------------
+
+The status flit keeps every field of release 1.1 in place. The five outcome
+counts are 12 bits wide, with bits [9:0] in place and bits [11:10] in the
+bits given in the table below.
+
+===========  =====================================================================
+Bits         Field
+===========  =====================================================================
+[108:107]    computed count, bits [11:10]
+[110:109]    skipped count, bits [11:10]
+[112:111]    out-of-range count, bits [11:10]
+[114:113]    zero-distance count, bits [11:10]
+[116:115]    beyond-cutoff count, bits [11:10]
+[117]        parity flag: a word of the step failed its parity
+[119:118]    zero
+===========  =====================================================================
+
+The parity flag is cleared when the unit enters COMPUTE, like the counts, and
+by reset. With ``LIST_DEEP`` clear the high count bits stay 0, since a step
+issues at most 512 triplets.
+
+21.4  Throughput and sums
+-------------------------
+
+The sequencer issues one triplet an interval across every bank switch. It
+reads only the bank of the triplet, and a local write to a bank waits only
+for a cycle in which that bank is not read. At an interval of 2 a list of
+*n* triplets takes 2*n* + 51 cycles at the pins, 4,147 cycles for 2,048
+triplets against a bar of 4,172.
+
+The force sums still cannot wrap. The analytic bound of g1 and g2 in
+Section 7.2 is 33,591,298 in magnitude, so a force on one bead in one
+triplet is at most 67,182,596 (F_H = g2 - g1), and the sum of 2,048 such
+forces is at most 137,589,956,608, just above 2^37 and far inside the 40-bit
+field (2^39). The drain's sum of three banks is at most four times the bound
+of g a triplet, 275,179,913,216 over 2,048 triplets, below 2^39 as well.
+The largest g1 and g2 that the search of ``model/saturation_bounds.py``
+reached are 10,900,196, a third of the bound.
+
+21.5  Memories and floorplan
+----------------------------
+
+The derivative holds fifteen macros: the three accumulator banks (16.72 x
+84 um), the three position copies and the table (16.72 x 42 um) and the eight
+topology banks (8.93 x 42 um), 10,023 um2 against 7,724 um2 in release 1.0.
+Each is clocked through its own ``ICGx8DC`` gate as in Section 20.2. The
+sequencer reads one bank a triplet, so seven banks are idle in every read
+cycle; on the workload run ``u_topo2`` to ``u_topo7`` are clocked only
+through the reset.
+
+About 8,200 um2 of cells and 10,023 um2 of macros fill 61.9% of release
+1.0's core (209.52 x 138.78 um) when placed, so the derivative keeps release
+1.0's outline. The macros stand in stacks of two, 84 um tall, along the north
+edge, with a channel of at least 10 um at every pin edge, as given in the
+table below (west to east; a stack lists its north macro first).
+
+=======  ==============================  ===========  ========  =============================
+Slot     Macros                          Orientation  Width um  Channel faces
+=======  ==============================  ===========  ========  =============================
+1        channel                                      11.02     link pins, ``u_topo0-1``
+2        ``u_topo0``, ``u_topo1``        R0           8.93
+3        gap                                          0.25
+4        ``u_topo2``, ``u_topo3``        MY           8.93
+5        channel                                      11.05     ``u_topo2-5``, 316 pins
+6        ``u_topo4``, ``u_topo5``        R0           8.93
+7        gap                                          0.25
+8        ``u_topo6``, ``u_topo7``        MY           8.93
+9        channel                                      11.05     ``u_topo6-7``, ``u_pos0-1``,
+                                                                436 pins
+10       ``u_pos0``, ``u_pos1``          R0           16.72
+11       channel                                      11.04     ``u_pos2``, ``u_table``
+12       ``u_pos2``, ``u_table``         R0           16.72
+13       channel                                      11.04     ``u_acc0``, donor loop
+14       ``u_acc0``                      R0           16.72
+15       channel                                      11.04     ``u_acc1``, hydrogen loop
+16       ``u_acc1``                      R0           16.72
+17       channel                                      11.41     ``u_acc2``, acceptor loop
+18       ``u_acc2``                      R0           16.72
+19       setback                                      12.06     link pins
+=======  ==============================  ===========  ========  =============================
+
+The stacks end 84.3 um below the core's north edge, at y = 55.58 um, so the
+band of rows below them is 54.5 um high and holds the force pipeline, the
+link units and the drain. The link pins of release 1.0 reach y = 59.72 um,
+beside the lower macros of the end stacks, so the west channel and the east
+setback keep every macro keep-out in the pins' band at least 10 um from the
+edge (10.10 um). The plan's arrangement, which shares one channel between
+the mirrored stacks of position copies and table (556 macro pins) and sets
+both ends back, placed with 41 ps and built its clock tree with 45 ps more
+negative slack and 1,125 more cells, and was not taken
+(``runs/18-deep.rst``, Section 2).
+
+21.6  Layout
+------------
+
+The derivative uses the stage scripts of ``hbu`` with its own variables
+(``scripts/deep.mk``): the outline, pins, grid and hold target at the SRAM
+inputs of release 1.0 and ``hbu_compact``, and the synthesis, clock tree and
+repair settings of the low-power derivative (Section 20.4) through that
+level's variables, with the macro masters of ``MACROS``. Its SDC is the
+functional SDC of ``hbu``. The pin script places every pin where it places
+those of ``hbu`` (``make deep-check-pins``), and sign-off's frozen check
+holds ports, pins, pin order and outline against release 1.0's final DEF
+without its two 256 by 32 banks, which the derivative's macro views do not
+hold. The drop is analysed at all 48 offsets of the chip's bump array, and
+the worst is signed off (*HBU integration notes*, Section 13).
+
+21.7  Verification
+------------------
+
+The derivative's testbench is that of release 1.1 with the patch
+``eco/0012``: its SRAM enable rule knows fifteen memories and owes each read
+of a step to the bank of its triplet, and it adds the run ``+test=deep``
+(seed 11). The eleven runs of release 1.1 keep their stimulus, cases and
+expected values and never write ``LIST_DEEP``, so they check that the
+derivative decodes as release 1.1 does (DR-20). The new run loads 2,048
+triplets in shuffled order through both address ranges, with runs of one
+donor across every bank boundary, and checks every flit of these steps
+against the model (``model/gen_deep_case.py`` in the patched copy writes its
+cases):
+
+* the whole list, and its 256-triplet prefix, which give
+  ``FIGURE deep_list_cycles`` and ``FIGURE deep_short_list_cycles`` at the
+  pins;
+* a count above 2,048, with unchanged words written during COMPUTE, and a
+  count of 1,500;
+* steps with ``LIST_DEEP`` clear, with writes to 0x0405 and 0x1000 to 0x17FF
+  that must be ignored and a count of 0x800 + 300 that must issue 300;
+* single and double parity errors planted with ``PARITY_INJECT`` on the first
+  and last triplets of banks, a clean write after each, a step after the
+  repair with the flag clear, and a reset with an injection pending;
+* steps in which each outcome counts 1,024 or more, so the high count bits
+  are seen.
+
+Every status flit's counts must add up to the count issued, and the run fails
+if the 1,792 triplets beyond the prefix take more than 1,792 intervals. Its
+noise flits stay off 0x0405, 0x0406, 0x1000 to 0x17FF and the map of release
+1.1.

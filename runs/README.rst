@@ -28,6 +28,10 @@ Run   Stage reached               Commit       WNS (ps)  TNS (ps)  Hold      Ove
 13    release 1.2                 ``ffcbe33``  +27.1     0         +9.5      0         0      62,117      9,208.9
 14    derivative, sign-off        ``f5144c2``  +19.9     0         +7.4      0         0      50,729      8,028.5
 15    release 1.3                 ``b2d114e``  +19.9     0         +7.4      0         0      50,729      8,028.5
+16    low power, sign-off         ``5e2aae2``  +28.3     0         +2.9      0         0      53,119      8,177.9
+17    release 1.4                 ``edfeb66``  +28.3     0         +2.9      0         0      53,119      8,177.9
+18    deep list, sign-off         ``efb1844``  +33.6     0         +8.5      0         0      53,243      8,211.1
+19    release 1.5                 ``81385ae``  +33.6     0         +8.5      0         0      53,243      8,211.1
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 
 Runs 10 and 11 are ECO 1, whose figures are those of its configuration
@@ -36,7 +40,10 @@ Runs 10 and 11 are ECO 1, whose figures are those of its configuration
 ``hbu_eco1`` again with the figures of run 11. Run 14 gives the figures of the
 compact derivative (configuration ``hbu_compact``) at 941 ps, and run 15
 signs off ``hbu``, ``hbu_eco1`` and ``hbu_1200`` again with the figures of
-runs 11 and 13. Area is the standard-cell area
+runs 11 and 13. Runs 16 and 17 give the figures of the low-power derivative
+(``hbu_compact_lp``), and runs 18 and 19 those of the deep-list derivative
+(``hbu_deep``); each release run signs off the earlier levels again with
+their earlier figures. Area is the standard-cell area
 in um2. Hold of run 2 is taken with an ideal clock before any hold repair.
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout,
 hold at the fast corner, and DRC counts the deck's violations beyond the stock
@@ -61,3 +68,5 @@ Records:
 * ``15-release-1.3.rst``: release run of 1.3, SIGNOFF PASS of all four levels with ``--release``, views of ECO 1, the grade and the derivative, leakage at TT and SS
 * ``16-compact-lp.rst``: low-power derivative, six attempts with power by group, macro clock pin slews, drop at all 48 offsets, congestion map, SIGNOFF PASS of ``hbu_compact_lp``
 * ``17-release-1.4.rst``: release run of 1.4, SIGNOFF PASS of all five levels with ``--release``, views of ECO 1, the grade and both derivatives, leakage at TT and SS
+* ``18-deep.rst``: deep-list derivative, two macro arrangements placed and globally routed, one attempt, macro clock pin slews, drop at all 48 offsets, SIGNOFF PASS of ``hbu_deep``
+* ``19-release-1.5.rst``: release run of 1.5, SIGNOFF PASS of all six levels with ``--release``, views of ECO 1, the grade and the three derivatives, leakage at TT and SS
