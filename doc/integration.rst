@@ -1127,3 +1127,39 @@ Its scan chains are 16 of 600 to 601 flops, in the pin order of Section 6 at
 the positions of release 1.0; they differ in their members from those of
 every earlier level, so test patterns must be generated for the derivative.
 It holds 81 groups of spare cells (729 cells).
+
+13.6  Views
+-----------
+
+``make deep-handoff`` writes the views of the derivative to
+``build/views-deep`` from the layout in ``build/deep``, with the sessions and
+checks of Section 8, each timing view written in a session of its own
+corner, and with the abstract's pins held to release 1.0's abstract. The
+views and their checksums are given in the table below.
+
+================  ==========  ================================================================
+File              Bytes       SHA-256
+================  ==========  ================================================================
+``hbu.gds``       74,731,356  ``10e5a147d4d5f29eabb6ffe996fff49bc16646900d46852301603704168f54a7``
+``hbu.spef``      50,802,591  ``7b477c74744894d9b0f2f67e49093a84b029198d0341bd20568bb748cd4893a2``
+``hbu.lef``       49,979      ``59212fb35145cf0f8ef1722a35a89465157fa239a39da10a572d4734ae527ef1``
+``hbu.v``         6,621,929   ``c4151d51ea61934558e2b86cfa04f41658e04a528d3163c318229fe6bf76541c``
+``hbu_pg.v``      24,909,278  ``5dccd67b96b151e1dc308e78449c5d6f797f44ed550be3f5f8e184846d633b4f``
+``hbu.sdc``       125,815     ``45b617f1ff604bfba29649067ace2f16dba723787a7c67e03fe6010173d75fcb``
+``hbu_ss.lib``    841,184     ``5ab11aafe918873a13d5d81947fec527b8a0786fc70382335f3b86897907cec3``
+``hbu_tt.lib``    854,348     ``11071df5f859329684c942d466c67e52247ea0efbbf81124f22d4e7d1d66faab``
+``hbu_ff.lib``    878,156     ``514e437ae142ecf0863aed0f2b553f7816073c0e9965dc900a4ce5036ba764eb``
+================  ==========  ================================================================
+
+The abstract passed the checks against the layout and against release 1.0's
+abstract (303 of 303 pins with the reference's layers and rectangles), and
+its checksum equals that of release 1.0's abstract built in the same run, so
+a top that holds release 1.0's abstract places a deep-list copy unchanged.
+The SS, TT and FF models agreed with flat timing on every port class (57 of
+57 comparisons), and the netlists' ports agree with the RTL; each check
+rejected its faulty view. The GDS carries the time it was written, so its
+checksum changes from build to build; the other views equal those built in
+run 18.
+
+The layout behind them is ``build/deep/6_final.def``, SHA-256
+``461dbed9df357d779557de1969db243f17abdfd3b3c2dcdf2342f29992662f7d``.

@@ -13,7 +13,9 @@ the same outline and pins. The compact derivative, level `hbu_compact`, is the
 same unit at 941 ps in a die of 190.944 x 127.296 um, 19% smaller, placed at
 65% utilization. The low-power derivative, level `hbu_compact_lp`, is the
 compact unit with its power recovered: 38.5 mW at TT on the workload against
-55.9 mW, in the same outline and pins.
+55.9 mW, in the same outline and pins. The deep-list derivative, level
+`hbu_deep`, is the low-power unit with a list of up to 2,048 triplets in eight
+memory banks with parity, in the outline and pins of release 1.0.
 
 ![Routed layout of hbu](doc/figures/hbu_routed.png)
 
@@ -30,10 +32,16 @@ with the topology banks stacked at the west edge, and
 `doc/figures/hbu_compact_lp_routed.png`,
 `doc/figures/hbu_compact_lp_placed_modules.png` and
 `doc/figures/hbu_compact_lp_congestion.png` those of the low-power derivative.
+`doc/figures/hbu_deep_routed.png`, `doc/figures/hbu_deep_placed_modules.png`
+and `doc/figures/hbu_deep_congestion.png` show the deep-list derivative, with
+its fifteen macros in stacks of two along the north edge, and
+`doc/figures/hbu_deep_trial_shared.png` and
+`doc/figures/hbu_deep_trial_shared_congestion.png` the arrangement of the
+plan that was tried and not taken.
 
 ## Status
 
-This is release 1.4. It holds four levels:
+This is release 1.5. It holds five levels:
 
 - `hbu`, release 1.1 as released: release 1.0 with ECO 1, which reports a
   position, topology or table write during COMPUTE in bit 106 of the status
@@ -62,33 +70,89 @@ This is release 1.4. It holds four levels:
   `eco/` after those of 1.1, applied for this level alone
   (`doc/specification.rst`, Section 20). A copy drops into the slot of a
   compact copy: its abstract is that of `hbu_compact` byte for byte.
+- `hbu_deep`, the deep-list derivative: the low-power unit with a topology
+  list of up to 2,048 triplets in eight 256x34 banks whose words carry two
+  parity bits, at 941 ps in the outline, pins and pin positions of release
+  1.0, at 45.5 mW at TT on the workload, 11.1 mW of it in the standard cells.
+  `LIST_DEEP` (0x0406) turns on the range 0x1000 to 0x17FF, the count of up
+  to 2,048 and `PARITY_INJECT` (0x0405); while it is clear the unit decodes
+  every flit as release 1.1. A word that fails its parity counts as skipped
+  and sets bit 117 of the status flit. The RTL, model and testbench changes
+  are the patches `eco/0009` to `eco/0013`, applied for this level alone
+  after those of release 1.4 (`doc/specification.rst`, Section 21). A copy
+  drops into a slot of release 1.0.
 
-`make release` on a clean checkout of commit `edfeb66`, into an empty
-build folder, in 111 minutes, rebuilt the 1.0 layout unchanged (final DEF
+`make release` on a clean checkout of commit `81385ae`, into an empty
+build folder, in 132 minutes, rebuilt the 1.0 layout unchanged (final DEF
 SHA-256 `8e7ee8ca...`), ran ECO 1 on it (`f9e3a0c3...`, as in release 1.1),
 built the grade (`9bde32d9...`, as in release 1.2), the compact derivative
-(`87628d28...`, as in release 1.3) and the low-power derivative
-(`9c48d354...`, the DEF of run 16), and printed, with `--release`:
+(`87628d28...`, as in release 1.3), the low-power derivative (`9c48d354...`,
+as in release 1.4) and the deep-list derivative (`461dbed9...`, the DEF of
+run 18), and printed, with `--release`:
 
     SIGNOFF PASS hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_compact_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hbu_deep: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The project's own checks passed on all five final netlists and rejected
-their faulty inputs, the hand-off views of ECO 1, the grade and both
+The project's own checks passed on all six final netlists and rejected
+their faulty inputs, the hand-off views of ECO 1, the grade and the three
 derivatives passed their checks, and two abutted copies of the compact
-derivative routed pin to pin (`runs/17-release-1.4.rst`). No item is
-pending: `tb/pending` is empty. Every figure of the low-power derivative
-below comes from that run, but for the drop at the 48 bump offsets and the
-attempts, which come from run 16 on the same final DEF
-(`runs/16-compact-lp.rst`). The commits after `edfeb66` change the
-documents alone.
+derivative routed pin to pin (`runs/19-release-1.5.rst`). No item is
+pending: `tb/pending` is empty. Every figure of the deep-list derivative
+below comes from that run, but for the drop at the 48 bump offsets, the
+power of the deep-list run and the floorplan trials, which come from run 18
+on the same final DEF (`runs/18-deep.rst`). The figures of the earlier
+levels equal those of their own release runs. The commits after `81385ae`
+change the documents alone.
+
+The targets of the deep-list derivative are given in the table below,
+beside the figures of `hbu_compact_lp` where they differ (sign-off's figures
+of the release run of 1.5; the drop at the 48 bump offsets, the power of the
+deep-list run and the floorplan trials come from run 18 on the same final
+DEF, `runs/18-deep.rst`).
+
+| Target | Limit, deep list | Measured, deep list | `hbu_compact_lp` |
+|---|---|---|---|
+| Topology list | up to 2,048 triplets in eight 256x34 banks with parity | 2,048 triplets, parity written and checked, `LIST_DEEP` and `PARITY_INJECT` as specified: bench pass | 512 |
+| 2,048-triplet list | at most 2,085.5 intervals | 4,147 cycles, 2,073.5 intervals | none |
+| Sustained rate across bank switches | (N2048 - N256) / 1,792 intervals at most 1.0 | 1.000 | none |
+| Workload list, sustained rate, pass-through, interval | 549.5 intervals, 1.0, 4 cycles, 2 to 4 | 1,075 cycles (537.5), 1.0, 3 cycles, 2 | the same |
+| Eleven runs of release 1.1 | pass unchanged, none exempt | 11 of 11 on RTL, synthesized and final netlists | the same |
+| Power at TT, workload | at most 46.0 mW | 45.51 mW: 23.08 macro allowance, 11.31 macro views, 11.12 cells (estimate) | 38.49 mW |
+| Standard cells at TT, workload | at most 11.5 mW | 11.12 mW: clock 1.99, sequential 3.97, combinational 5.16 | 10.80 mW |
+| Power at TT, deep-list run | none | 56.52 mW, 17.86 mW of it in the cells (run 18) | none |
+| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +33.6 ps (TT +236.1, FF +337.2) | +28.3 ps |
+| Setup in shift, 10 ns | slack >= 0 | +4,611 ps at SS | +4,647 ps |
+| Hold at SS, TT, FF | slack >= 0 | +25.3, +14.1, +8.5 ps | +5.4, +5.9, +2.9 ps |
+| Hold at the west flit port registers, FF | aim +5 ps | at least +8.5 ps (the worst hold at FF lies elsewhere) | +2.9 ps |
+| Hold at every SRAM input, FF | at least +10 ps | +19.2 ps, 0 of 1,038 timed data inputs under the bar (24 more tied) | +17.6 ps |
+| Link port budgets | 376 ps in and out | met | met |
+| Link between two abutted copies, flat | slack >= 0 | setup +315.2 ps at SS, hold +82.6 ps at FF | +371.7, +66.2 ps |
+| Port skew at port registers | 5% or 30 ps of the mean | 14.2 ps | 19.6 ps |
+| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst +46.9 ps | +56.2 ps |
+| Macro clock pins | a gate each, within the clock slew bar (60 ps at TT) | 15 `ICGx8DC`, 2.2 to 6.9 um from the pin; rise 25.6 to 27.1 ps at TT, 40.0 to 41.6 ps at SS | 9 gates |
+| Clock gating | every register bank | 152 gates: 15 at the macros | 146 gates |
+| Die area, outline | at most 32,000 um2; release 1.0's outline if it fits | release 1.0's, 211.68 x 141.12 um, 29,872.3 um2 | 24,306.4 um2 |
+| Placed utilization | at most 66% in release 1.0's outline (floorplan check) | 61.9% placed, 63.3% final | 65.7% |
+| Ports, pins, pin positions | those of release 1.0 | frozen check of ports, pins, pin order and outline against release 1.0's DEF without its 256x32 banks; pin script output equal (`make deep-check-pins`); abstract's 303 pins equal to release 1.0's abstract | the compact ones |
+| Link pins beside the macros | keep-outs in their band 10 um or more from the edge | 10.10 um | below every keep-out |
+| Static IR drop per rail | 2% at the worst of the 48 bump offsets | 0.883% VSS at copy 9 of row 2, the worst of 48; 0.843% VDD at copy 11 of row 3 | 0.906% VDD |
+| SLVT share of cells | at most 25% | 0% | 0% |
+| Placed cells, spare cells | about 50,000, about 1% spare | 53,243 final, 729 spare in 81 groups (1.4%) | 53,119, 585 |
+| Wire length | none | 318,179 um | 281,670 um |
+| Leakage of the cells, TT and SS | none | 17.9 and 192.3 uW by `make leakage` | 18.4 and 197.4 uW |
+| DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) | the same |
+| Scan | 16 chains, full scan | 16 chains of 600 to 601 flops | 597 to 598 |
+| Testbench coverage, mutants | as for `hbu` | 99.5% and 98.8%, 30 of 30 and 19 of 20 (survivor 111, the flit gate's enable stuck at 1) | 99.4%, 98.7%, 19 of 20 |
+| Hand-off views | checked against the layout, pins against release 1.0's abstract | LEF, SS, TT and FF models (57 of 57 comparisons), netlist ports, pins against release 1.0's abstract: pass | pass |
 
 The targets of the low-power derivative are given in the table below,
 beside the figures of `hbu_compact` where they differ (sign-off's figures of
-the release run; the power by group is in `doc/specification.rst`, Section
+the release run of 1.4, `runs/17-release-1.4.rst`, which the release run of
+1.5 repeated; the power by group is in `doc/specification.rst`, Section
 20.1, and the attempts in `runs/16-compact-lp.rst`).
 
 | Target | Limit, low power | Measured, low power | `hbu_compact` |
@@ -122,7 +186,7 @@ the release run; the power by group is in `doc/specification.rst`, Section
 The targets of the compact derivative are given in the table below, beside
 the figures of release 1.1 where they differ, from the release run of 1.3
 (`runs/15-release-1.3.rst`) and, for the drop at the bump offsets, run 14.
-The release run of 1.4 signed it off again with the same final DEF and
+The release runs of 1.4 and 1.5 signed it off again with the same final DEF and
 figures.
 
 | Target | Limit, derivative | Measured, derivative | Release 1.1 |
@@ -154,7 +218,7 @@ figures.
 
 The targets of the grade are given in the table below, beside the figures of
 release 1.1 where they differ, from the release run of 1.2
-(`runs/13-release-1.2.rst`). The release runs of 1.3 and 1.4 signed the
+(`runs/13-release-1.2.rst`). The release runs of 1.3 to 1.5 signed the
 grade off again with the same final DEF and figures.
 
 | Target | Limit, grade 1200 | Measured, grade 1200 | Release 1.1 |
@@ -182,7 +246,7 @@ grade off again with the same final DEF and figures.
 | Hand-off views | checked against the layout | LEF, SS, TT and FF models, netlist ports, pins against 1.0's abstract: pass | pass |
 
 The figures of release 1.1 are given in the table below, from its own release
-run (`runs/11-release-1.1.rst`). The release runs of 1.2, 1.3 and 1.4 signed
+run (`runs/11-release-1.1.rst`). The release runs of 1.2 to 1.5 signed
 it off again with the same final DEFs and figures.
 
 | Target | Limit | Measured, release 1.1 |
@@ -301,14 +365,36 @@ Open, or resting on estimates:
   0.004 points, and the release run signs off that offset. The trial route
   of two abutted copies was not run again, since the abstract equals the
   compact one.
+- Deep-list derivative: the testbench of release 1.1 as locked fails all
+  eleven runs on its RTL, each on one bookkeeping error of the SRAM enable
+  rule, which knows nine memories; `eco/0012` gives the rule fifteen, and the
+  eleven runs keep their stimulus, cases and expected values
+  (`doc/design_review.rst`, D-2). Their noise flits can reach 0x0406 with
+  about one flit in 129,000 and would then turn on the deep decode; the
+  fixed seeds do not (D-3).
+- Deep-list derivative: sign-off's frozen check reads its start with the
+  level's macro views, so the start is release 1.0's final DEF without its
+  two 256x32 banks (`scripts/frozen_start.py`, D-4); the pins are also held
+  by `make deep-check-pins` and the abstract against release 1.0's.
+- Deep-list derivative: the bench writes `LIST_DEEP` between steps only, not
+  during COMPUTE, and a design that swapped the two parity bits consistently
+  would pass it. The sustained ratio of the 2,048-triplet list is exactly at
+  its bar (1.000). Mutant 111 (the ingress flit gate's enable stuck at 1)
+  survives, as mutant 110 does in the low-power derivative.
+- Deep-list derivative: the macro power of the 256x34 banks (0.96 mW at full
+  rate) is the limits' estimate, scaled from the 256x32 macro, so its power
+  and drop are estimates. A row mixing release 1.0 and deep-list copies was
+  not timed flat. The model self-test of the patched copy was not run; it
+  would reject the header of the new run's generated case files.
 
 ## Use
 
 The project needs the installed `signoff` command (the sign-off, configured in
 `signoff/hbu.toml` for release 1.0, `signoff/hbu_eco1.toml` for ECO 1,
 `signoff/hbu_1200.toml` for speed grade 1200, `signoff/hbu_compact.toml`
-for the compact derivative and `signoff/hbu_compact_lp.toml` for the
-low-power derivative),
+for the compact derivative, `signoff/hbu_compact_lp.toml` for the
+low-power derivative and `signoff/hbu_deep.toml` for the deep-list
+derivative),
 OpenROAD, KLayout, Verilator, GNU patch, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and
 equivalence tools, with their versions and the step that each runs, are listed
@@ -329,7 +415,11 @@ and for the grade, the compact derivative and the low-power derivative
 equivalence of their placed netlists, their floorplan checks and feed points
 (for the compact derivative also on its bad floorplan), and for the
 low-power derivative also the check that its pins are those of the compact
-derivative. The low-power derivative's synthesis reads a dump of the ports on
+derivative. For the deep-list derivative it runs `lock`, `design` and the
+twelve runs of its `bench`, its flow through placement with `signoff run
+--early`, equivalence of its placed netlist, its floorplan check (also on its
+bad floorplan), its feed points and the check that its pins are those of
+release 1.0. The synthesis of both derivatives reads a dump of the ports on
 the workload run, which CI writes first.
 
 `make signoff` rebuilds release 1.0 from an empty build folder to GDS and
@@ -338,30 +428,34 @@ synthesizes the patched RTL, runs the ECO script `eco/eco1.tcl` on the routed
 1.0 database, merges its GDS, proves it equal to the patched RTL and signs it
 off, and then builds speed grade 1200 and the compact derivative from the same
 patched copy in `build/g1200` and `build/compact` and signs them off, and the
-low-power derivative from a copy with the patches after 1.1 in
-`build/compact_lp` (about 110 minutes in all, up to 36 GB of memory). After each sign-off it runs the
+low-power derivative from a copy with the patches of 1.4 in
+`build/compact_lp`, and the deep-list derivative from a copy of that with the
+patches of 1.5 in `build/deep` (about 130 minutes in all, up to 36 GB of memory). After each sign-off it runs the
 project's own checks of that final netlist (scan shift through every chain,
 four-state reset, the one-cycle accumulate loop, SLVT share, and for the grade
 and the derivative the hold margin at the SRAM pins), and shows that each
 rejects its faulty input. Sign-off's reports go to `build/signoff/hbu`,
 `build/signoff/hbu_eco1`, `build/signoff/hbu_1200`,
-`build/signoff/hbu_compact` and `build/signoff/hbu_compact_lp`; for the
-low-power derivative the slew table of the macro clock pins and the power by
-group, unit and clock gate follow (`make lp-macro-clock-slew`,
-`make lp-power-table`).
+`build/signoff/hbu_compact`, `build/signoff/hbu_compact_lp` and
+`build/signoff/hbu_deep`; for the two derivatives the slew table of the macro
+clock pins and the power by group, unit and clock gate follow (`make
+lp-macro-clock-slew`, `make lp-power-table`, `make deep-macro-clock-slew`,
+`make deep-power-table`), and `make deep-power-deep-run` gives the deep-list
+derivative's power on its own run of 2,048 triplets.
 Other targets are `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `picture`, `final-picture`, `module-picture`, `eco-source`,
 `eco-synth`, `eco`, `eco-gds`, `eco-picture`, `eco-equivalence`,
 `power-sources`, `worst-paths`, `equivalence`, `early`, `leakage` (leakage by
 Vt at TT and SS) and `clean`. Any of them runs on the grade as
 `make g1200-TARGET`, on the derivative as `make compact-TARGET` and on the
-low-power derivative as `make lp-TARGET`, where `power-estimate` (a stage's
+low-power derivative as `make lp-TARGET` and on the deep-list derivative as
+`make deep-TARGET`, where `power-estimate` (a stage's
 power with the pin activity of sign-off's power run), `macro-clock-slew` and
 `congestion-map` (from the router's guides) also serve;
 `make compact-pair-route` routes two abutted copies of the derivative's
 abstract pin to pin, `make ir-offsets IR_LEVEL=hbu_compact` (or
-`hbu_compact_lp`) runs sign-off's drop at every offset of the chip's bump
-array, and `make
+`hbu_compact_lp`, `hbu_deep`) runs sign-off's drop at every offset of the
+chip's bump array, and `make
 g1200-slack-histograms` writes the setup slack histograms of the grade's
 stages.
 
@@ -377,19 +471,21 @@ the abstract of release 1.0, and `make compact-handoff` those of the
 derivative into `build/views-compact`, with the trial route of two abutted
 copies, and `make lp-handoff` those of the low-power derivative into
 `build/views-compact-lp`, with the abstract's pins held to the compact
-abstract. `make release` runs `make signoff` with the release bars of the
-sign-off command, then builds and checks the views of ECO 1, of the grade and
-of both derivatives, gives the leakage of the four, and logs all of it to
+abstract, and `make deep-handoff` those of the deep-list derivative into
+`build/views-deep`, with the abstract's pins held to release 1.0's abstract.
+`make release` runs `make signoff` with the release bars of the sign-off
+command, then builds and checks the views of ECO 1, of the grade and of the
+three derivatives, gives the leakage of the five, and logs all of it to
 `build/release.log`. `doc/integration.rst` gives the integration notes,
-Section 10 for the grade, Section 11 for the compact derivative and Section
-12 for the low-power derivative.
+Section 10 for the grade, Section 11 for the compact derivative, Section 12
+for the low-power derivative and Section 13 for the deep-list derivative.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
-| `eco/` | patches of release 1.1 (0001 to 0005) and of the low-power derivative (0006 to 0008), the ECO script and its picture |
+| `eco/` | patches of release 1.1 (0001 to 0005), of the low-power derivative (0006 to 0008) and of the deep-list derivative (0009 to 0013), the ECO script and its picture |
 | `model/` | bit-exact reference model, test case generator, saturation bounds |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
@@ -399,5 +495,5 @@ Section 10 for the grade, Section 11 for the compact derivative and Section
 | `flow/` | floorplan, pins, power grid, scan, spares, placement, decaps, routing, pictures and views |
 | `scripts/` | floorplan check, own checks of the final netlist, view checks, feed points, hand-off and ECO targets |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of 1.0, ECO 1, speed grade 1200, the compact and the low-power derivatives, locked limits, IR feed points |
+| `signoff/` | sign-off configurations of 1.0, ECO 1, speed grade 1200, the compact, low-power and deep-list derivatives, locked limits, IR feed points |
 | `runs/` | table and records of the runs |
