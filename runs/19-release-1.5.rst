@@ -101,5 +101,9 @@ deep-power-deep-run``) ran in run 18 on the same DEF. The trial route of two
 abutted copies ran for the compact abstract alone; the deep-list derivative
 has release 1.0's outline and pins, which run 6 routed. CI (``.ci/run`` on a
 clean clone of commit ``81385ae`` with an empty HOME) passed 32 of 32 steps
-in 29.4 minutes on three cores beside this run. DRC ran on the windows
+in 29.4 minutes on three cores beside this run, and on a clean clone of
+commit ``efdab50``, which adds the documents of this release, in 21 minutes
+38 seconds on the cores that its steps take by default, with the machine
+otherwise idle: 1.6 minutes above the aim of 20 minutes, since the
+derivative's seven steps added about 10 minutes. DRC ran on the windows
 that sign-off draws. SRAM figures rest on typical-only views.

@@ -365,6 +365,10 @@ Open, or resting on estimates:
   0.004 points, and the release run signs off that offset. The trial route
   of two abutted copies was not run again, since the abstract equals the
   compact one.
+- `make ci` took 21 minutes 38 seconds on a clean clone of commit `efdab50`
+  (32 of 32 steps, `runs/19-release-1.5.rst`), above the aim of 20 minutes:
+  the deep-list derivative's seven steps added about 10 minutes, and the
+  steps run one after another on the same eight cores.
 - Deep-list derivative: the testbench of release 1.1 as locked fails all
   eleven runs on its RTL, each on one bookkeeping error of the SRAM enable
   rule, which knows nine memories; `eco/0012` gives the rule fifteen, and the
