@@ -40,10 +40,10 @@ BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_VTS="$(VTS)" FLOW_DONT_USE="$(DONT_
 	|| { tail -20 $(BUILD)/$(1).log; exit 1; }
 endef
 
-# $(1) is a layout script that starts from the database in $(BUILD) and
-# writes into the folder $(2), which also takes the log.
+# $(1) is a layout script that starts from the database in $(BUILD), or in
+# $(3) where given, and writes into the folder $(2), which also takes the log.
 define run_layout_script
-BUILD_DIR=$(2) START_DIR=$(BUILD) taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) \
+BUILD_DIR=$(2) START_DIR=$(or $(3),$(BUILD)) taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) \
 	$(1) > $(2)/$(basename $(notdir $(1))).log 2>&1 \
 	|| { tail -20 $(2)/$(basename $(notdir $(1))).log; exit 1; }
 endef
