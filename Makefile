@@ -97,7 +97,7 @@ quote = '$(subst ','\'',$(1))'
 open  := (
 close := )
 reference := $$$(open)%$(close)
-command_variables = $(sort $(filter-out BUILD TOOL_CPUS SYNTH_THREADS LAYOUT_THREADS 1 2,$(patsubst $(reference),%, \
+command_variables = $(sort $(filter-out BUILD TOOL_CPUS SYNTH_THREADS LAYOUT_THREADS 1 2 3,$(patsubst $(reference),%, \
                     $(filter $(reference),$(subst $$$(open), $$$(open),$(subst $(close),$(close) ,$(value $(1))))))))
 
 # $(1) input files, $(2) make variables, $(3) command macros. A command is
@@ -308,28 +308,30 @@ signoff-bench:
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/hbu-function
 
 # Every stage of 1.0 is built again from the sources, then every check runs,
-# and then the same for ECO 1 on the new 1.0 layout, for speed grade 1200, for
-# the compact derivative, the low-power derivative and the deep-list
-# derivative. LP_SIGNOFF_FLAGS and DEEP_SIGNOFF_FLAGS replace SIGNOFF_FLAGS
-# for the last two, where one stays open.
+# and then the same for ECO 1 on the new 1.0 layout, for ECO 2 on that of
+# ECO 1, for speed grade 1200, for the compact derivative, the low-power
+# derivative and the deep-list derivative. LP_SIGNOFF_FLAGS and
+# DEEP_SIGNOFF_FLAGS replace SIGNOFF_FLAGS for the last two, where one stays
+# open.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds final-picture module-picture check-floorplan check-power-sources
 	taskset -c $(TOOL_CPUS) signoff run $(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks own-checks-bad
 	$(MAKE) eco-signoff
+	$(MAKE) eco2-signoff
 	$(MAKE) g1200-signoff
 	$(MAKE) compact-signoff
 	$(MAKE) lp-signoff $(if $(LP_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(LP_SIGNOFF_FLAGS)")
 	$(MAKE) deep-signoff $(if $(DEEP_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(DEEP_SIGNOFF_FLAGS)")
 
-# The release run signs off 1.0, ECO 1, speed grade 1200 and the three
+# The release run signs off 1.0, the two ECOs, speed grade 1200 and the three
 # derivatives with the release bars, on layouts built from the sources into an
-# empty folder, then builds the hand-off views of the ECO's layout, of the
-# grade and of the derivatives and checks them, and gives the leakage of the
-# five. The low-power and deep-list derivatives are signed off with
-# RELEASE_LP_FLAGS and RELEASE_DEEP_FLAGS, the release bars unless one stays
-# open. Its log is build/release.log.
+# empty folder, then builds the hand-off views of the ECOs' layouts, of the
+# grade and of the derivatives and checks them, times the mixed rows flat,
+# and gives the leakage of the six. The low-power and deep-list derivatives
+# are signed off with RELEASE_LP_FLAGS and RELEASE_DEEP_FLAGS, the release
+# bars unless one stays open. Its log is build/release.log.
 RELEASE_LP_FLAGS ?= --release
 RELEASE_DEEP_FLAGS ?= --release
 
@@ -339,12 +341,15 @@ release:
 	  $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release LP_SIGNOFF_FLAGS="$(RELEASE_LP_FLAGS)" \
 	      DEEP_SIGNOFF_FLAGS="$(RELEASE_DEEP_FLAGS)" && \
 	  $(MAKE) --no-print-directory eco-handoff && \
+	  $(MAKE) --no-print-directory eco2-handoff && \
 	  $(MAKE) --no-print-directory g1200-handoff && \
 	  $(MAKE) --no-print-directory compact-handoff && \
 	  $(MAKE) --no-print-directory lp-handoff && \
 	  $(MAKE) --no-print-directory deep-handoff && \
-	  $(MAKE) --no-print-directory eco-leakage g1200-leakage compact-leakage lp-leakage deep-leakage && \
-	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(G1200_BUILD)/6_final.def \
+	  $(MAKE) --no-print-directory mixed-rows mixed-rows-bad && \
+	  $(MAKE) --no-print-directory eco-leakage eco2-leakage g1200-leakage compact-leakage lp-leakage \
+	      deep-leakage && \
+	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(ECO2_BUILD)/6_final.def $(G1200_BUILD)/6_final.def \
 	      $(COMPACT_BUILD)/6_final.def $(LP_BUILD)/6_final.def $(DEEP_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
@@ -442,7 +447,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(G1200_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(DEEP_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(G1200_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(DEEP_BUILD)
 
 include scripts/handoff.mk
 include scripts/view_checks.mk
@@ -451,4 +456,6 @@ include scripts/grade.mk
 include scripts/compact.mk
 include scripts/compact_lp.mk
 include scripts/deep.mk
+include scripts/eco2.mk
 include scripts/ir_offsets.mk
+include scripts/mixed_rows.mk
