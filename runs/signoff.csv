@@ -113,3 +113,21 @@ hbu_eco1,sustained_ratio,1
 hbu_eco1,synth_cells,43806
 hbu_eco1,timed_endpoints,40354
 hbu_eco1,wire_length_um,296455
+hbu_eco2,bench_interval,2
+hbu_eco2,bench_list_cycles,1075
+hbu_eco2,bench_pass_cycles,3
+hbu_eco2,bench_short_list_cycles,563
+hbu_eco2,cell_area_um2,8080.25
+hbu_eco2,core_area_um2,29077.2
+hbu_eco2,die_area_um2,29872.3
+hbu_eco2,excepted_endpoints,0
+hbu_eco2,exceptions,2
+hbu_eco2,hold_slack_ns,0.006788
+hbu_eco2,list_intervals,537.5
+hbu_eco2,period_ns,0.941
+hbu_eco2,power_mw,56.1693
+hbu_eco2,setup_slack_ns,0.020116
+hbu_eco2,sustained_ratio,1
+hbu_eco2,synth_cells,43806
+hbu_eco2,timed_endpoints,40354
+hbu_eco2,wire_length_um,296609

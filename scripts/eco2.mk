@@ -132,7 +132,7 @@ ECO2_TRIAL_OUT := build/signoff/hbu_eco2-parasitics
 eco2-sram-hold: $(ECO2_BUILD)/6_final.odb
 	taskset -c $(TOOL_CPUS) signoff run $(ECO2_SIGNOFF) --only parasitics --out $(ECO2_TRIAL_OUT)
 	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) OWN=$(ECO2_OWN)-trial SIGNOFF_OUT=$(ECO2_TRIAL_OUT) \
-	    check-macro-hold
+	    HOLD_LEVEL=hbu_eco2 check-macro-hold
 
 eco2-equivalence: $(ECO2_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v
 	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) RTL="$(ECO_RTL)" $(ECO2_KEEP) eco2-equivalence-run
@@ -179,6 +179,6 @@ eco2-abstract-bad:
 # Sign-off of ECO 2, after that of ECO 1 in the same build folder.
 eco2-signoff:
 	$(MAKE) --no-print-directory eco2-pins-check
-	$(MAKE) --no-print-directory eco2-gds eco2-picture eco2-equivalence
+	$(MAKE) --no-print-directory eco2-gds eco2-picture eco2-equivalence eco2-bad
 	taskset -c $(TOOL_CPUS) signoff run $(ECO2_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco2-own-checks

@@ -142,7 +142,8 @@ check-vt-share-bad: | $(OWN)
 # Sign-off's FF parasitics are taken while they belong to the final layout, and
 # the flow's where sign-off has not run.
 SIGNOFF_FF_SPEF = $(SIGNOFF_OUT)/parasitics/FF.spef
-HOLD_CHECK = taskset -c $(OWN_CPUS) python3 scripts/check_macro_hold.py --level $(notdir $(SIGNOFF_OUT)) \
+HOLD_LEVEL ?= $(notdir $(SIGNOFF_OUT))
+HOLD_CHECK = taskset -c $(OWN_CPUS) python3 scripts/check_macro_hold.py --level $(HOLD_LEVEL) \
     $(FF_TIMING_LIBS) --top $(TOP)
 
 check-macro-hold: | $(OWN)
