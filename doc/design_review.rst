@@ -593,3 +593,79 @@ The findings are listed in the table below.
      - sign-off's frozen check, ``make deep-check-pins`` (pin script output
        equal to that of ``hbu``) and the view check of the abstract's pins
        against release 1.0's abstract
+
+8  ECO 2
+========
+
+The review of the plan of ECO 2 found the three serious faults of rows DR-24
+to DR-26. Rows E-1 and E-2 were found by the project in the attempts of the
+ECO (``runs/20-eco2.rst``). The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-24
+     - The net of ``write_data[38]`` drives ``wd_in[38]`` of all three
+       position copies and a hold buffer. Moving ``u_pos2`` ``wd_in[38]``
+       alone behind a spare pair makes the wire to the other copies about
+       6 ps faster, so ``u_pos0`` ``wd_in[38]`` goes from +12.3 to about
+       +6 ps.
+     - serious
+     - Each failing bit is fixed at its net. Every position copy pin of the
+       bit on the driver's net moves behind the delay together, and every
+       pin left on the driver's net and on the new one is timed again.
+     - the ECO stage's table of every touched pin (``eco2_paths.txt``), and
+       the SRAM hold check on sign-off's extraction of the ECO's layout over
+       all 770 timed inputs
+   * - DR-25
+     - On the flow's extraction the five pins read +7.6 to +10.7 ps, so a
+       fix chosen by the flow's figures fixes two of the five. Sign-off reads
+       from 5.7 ps less to 3.3 ps more across all 770 inputs.
+     - serious
+     - The pins come from the SRAM hold check on sign-off's extraction of
+       release 1.1 (``eco/eco2_pins.txt``, compared again in every sign-off
+       run of the level), every touched path keeps +15.7 ps on the flow's
+       extraction (the bar and the largest gap), and each attempt is judged
+       on sign-off's extraction of its own layout.
+     - ``make eco2-pins-check``, the stage's own bar, ``make eco2-sram-hold``
+       for each attempt, and the SRAM hold check of the level in the release
+       run
+   * - DR-26
+     - An OAI21 with a tied-low input has its output stuck at 1, and the
+       groups hold a tie-low cell and no tie-high. As a delay stage it would
+       hold a write data bit of a position copy constant.
+     - serious
+     - OAI21 is not a delay form. The stage knows INVx2, NAND2 with both
+       inputs joined, NOR2 and AOI21 with the other inputs tied low, and AO22
+       as a buffer, and it refuses a form that inverts.
+     - the stage's list of forms, sign-off's equivalence check (macro inputs)
+       and structure check (constant outputs) on the final netlist
+   * - E-1
+     - The nets of bits 36, 38 and 62 also feed the table's ``wd_in`` through
+       a hold buffer. With the position pins moved and the hold buffer left
+       on the driver's net, the driver lost about 30 fF of load, and the
+       table's pins fell from +30.4 to +36.5 ps to +13.1 to +16.2 ps on
+       sign-off's extraction (attempt 2), under the stage's flow bar of
+       +15.7 ps on two of them.
+     - serious
+     - On those three nets the table's hold buffer moves behind the delay as
+       well, so the driver's net holds only the stage's input. The table's
+       pins then read +58.9 to +65.2 ps. On bit 44 one position pin moves and
+       the two hold buffers left on the net lose less than 3 ps.
+     - the stage's table and flow bar, and the SRAM hold check on sign-off's
+       extraction
+   * - E-2
+     - The macros' Liberty gives their 227 ps input slew limit as
+       ``default_max_transition``, which the timer does not apply to their
+       input pins, so the flow's limit report stayed empty while an AO22
+       driving three position copies gave 232 ps at SS (attempt 1).
+     - minor
+     - The stage checks every moved SRAM pin against 227 ps at SS itself,
+       and stops above it. INVx2 pairs drive the three-copy nets.
+     - the stage's slew check, and sign-off's electrical check

@@ -1874,3 +1874,93 @@ Every status flit's counts must add up to the count issued, and the run fails
 if the 1,792 triplets beyond the prefix take more than 1,792 intervals. Its
 noise flits stay off 0x0405, 0x0406, 0x1000 to 0x17FF and the map of release
 1.1.
+
+22  ECO 2
+=========
+
+ECO 2 (level ``hbu_eco2``, release 1.6) is release 1.1 with delay added in
+metal and vias alone, in front of the SRAM inputs that kept less than
++10 ps of hold at FF, so that release 1.1 keeps the rule of the speed grade
+and the derivatives (Section 18.2). Its function, RTL, testbench, model,
+design description, constraints, outline and pins are those of release 1.1,
+and every limit is that of ``hbu_eco1`` with no cell added, removed, moved or
+resized. The layout is ``build/eco2``, made by ``eco/eco2.tcl`` from the routed
+database of ECO 1 (Section 17), which ``make`` rebuilds from the sources.
+
+22.1  Pins to fix
+-----------------
+
+The pins come from the SRAM hold check on sign-off's extraction of release
+1.1's final layout, because the flow's extraction reads 1.3 to 1.8 ps more on
+them. ``scripts/eco2_pins.py`` writes the check's pins under the bar into
+``eco/eco2_pins.txt``, and every sign-off run of the level writes the list
+again from the sign-off run of ``hbu_eco1`` and compares it. The five pins are
+given in the table below.
+
+==========  =============  ============  ====================  ===========================================
+Macro       Pin            Hold FF (ps)  Driver                Other loads of the net
+==========  =============  ============  ====================  ===========================================
+``u_pos2``  ``wd_in[38]``  +6.3          INVx5 ``_049285_``    ``u_pos0``, ``u_pos1``, table's hold buffer
+``u_pos0``  ``wd_in[44]``  +7.2          INVx5 ``_049291_``    hold buffers of ``u_pos1``-``2`` and table
+``u_pos1``  ``wd_in[38]``  +8.6          INVx5 ``_049285_``    as for ``u_pos2``
+``u_pos2``  ``wd_in[36]``  +8.6          INVx5 ``_049283_``    ``u_pos0``, ``u_pos1``, table's hold buffer
+``u_pos2``  ``wd_in[62]``  +9.4          INVx5 ``_049309_``    ``u_pos0``, ``u_pos1``, table's hold buffer
+==========  =============  ============  ====================  ===========================================
+
+Each driver is the inverter after a ``u_control.write_data`` flop, 45 um south
+of the macro row. A bit is fixed at its net, not at its pin: every position
+copy pin of the bit moves behind the delay, because moving one pin alone
+makes the wire to the others faster. On bits 36, 38 and 62 the table's hold
+buffer moves too, since with only the position pins moved the driver lost
+about 30 fF of load and the table's pins fell to +13 ps.
+
+22.2  Delay stages
+------------------
+
+The stages are free spare cells of groups 49, 50, 51 and 57, which stand in
+the channels of the position copies (Section 12.4). Groups used by ECO 1 are
+left alone. A stage must be a buffer or an even number of inverting cells,
+from the forms below, whose other inputs stay on the group's tie net:
+
+* INVx2;
+* NAND2x1 with both inputs joined;
+* NOR2x1 through ``A``, and AOI21x1 through ``B`` with ``A1`` and ``A2`` tied low;
+* AO22x1 as a buffer, with ``A1`` and ``A2`` joined.
+
+OAI21x1 is never a stage, because with any input tied low its output is stuck
+at 1. For each net the script takes the free cells of the stage's form that
+lie nearest the moved pins. The cells used are given in the table below, with
+the centre of each cell.
+
+===============  ========  ================  ===============================================
+Instance         Cell      Centre (um)       Function
+===============  ========  ================  ===============================================
+``spare_57_1``   INVx2     78.95, 131.35     bit 38, first stage
+``spare_57_2``   INVx2     79.16, 131.35     bit 38 to three position copies and table buffer
+``spare_49_7``   AO22x1    34.91, 111.11     bit 44 to ``u_pos0``
+``spare_50_1``   INVx2     78.95, 111.11     bit 36, first stage
+``spare_50_2``   INVx2     79.16, 111.11     bit 36 to three position copies and table buffer
+``spare_51_1``   INVx2     83.43, 111.11     bit 62, first stage
+``spare_51_2``   INVx2     83.65, 111.11     bit 62 to three position copies and table buffer
+===============  ========  ================  ===============================================
+
+An AO22x1 on the three-copy nets gave the most delay but 232 ps of slew at SS
+on ``u_pos0`` ``wd_in[62]``, over the macros' limit of 227 ps, which their
+Liberty states as ``default_max_transition`` and the timer does not apply to
+their pins. The script therefore checks that limit at every moved SRAM pin,
+and holds every touched path to +15.7 ps of hold at FF on the flow's
+extraction, the bar plus the largest gap measured between the two
+extractions. Seven cells of four groups are used, and 538 spare cells stay
+free.
+
+22.3  Layout
+------------
+
+The script disconnects the used inputs from their tie nets, connects the
+stages, destroys the wires of the 15 nets that gained or lost a pin (four
+drivers' nets, seven new nets and four tie nets) and routes them again
+between the wires of all others. It adds, removes, moves and resizes no cell,
+and the filler cells stay in place, so no fill is removed or restored.
+Sign-off of the level compares the layout with release 1.1's final DEF and
+keeps the ports, pins, pin order, outline, placement, base layers and clock
+tree with nothing excepted.
