@@ -427,24 +427,7 @@ check-floorplan-bad: | $(BUILD)
 	done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "faulty floorplan caught on $$(wc -l < $(BAD_FLOORPLAN)/expected.txt) checks"
 
-CI_STEPS := signoff-bench eco-signoff-bench place equivalence early check-floorplan check-floorplan-bad \
-            check-power-sources g1200-signoff-function g1200-early g1200-equivalence g1200-check-floorplan \
-            g1200-check-power-sources compact-signoff-function compact-early compact-equivalence \
-            compact-check-floorplan compact-check-floorplan-bad compact-check-power-sources \
-            lp-signoff-function lp-early lp-equivalence lp-check-floorplan lp-check-pins \
-            lp-check-power-sources deep-signoff-bench deep-early deep-equivalence deep-check-floorplan \
-            deep-check-floorplan-bad deep-check-pins deep-check-power-sources
-
-# Every step runs, also after a failure, so one run shows all that fails.
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+include scripts/ci.mk
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(G1200_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(DEEP_BUILD)

@@ -27,7 +27,7 @@ ECO2_FLOW_BAR   ?= 15.7
 ECO2_KEEP := -o $(ECO2_BUILD)/6_final.odb -o $(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.spef \
              -o $(ECO2_BUILD)/6_final.gds
 
-.PHONY: eco2 eco2-gds eco2-picture eco2-equivalence eco2-own-checks eco2-signoff eco2-signoff-lock \
+.PHONY: eco2 eco2-gds eco2-picture eco2-equivalence eco2-own-checks eco2-signoff eco2-signoff-function \
         eco2-pins eco2-pins-check eco2-sram-hold eco2-leakage eco2-handoff
 
 ifneq ($(BUILD),$(ECO2_BUILD))
@@ -144,8 +144,10 @@ eco2-equivalence-run:
 	rm -rf $(BUILD)/synth_stages && cp -r $(ECO_BUILD)/synth_stages $(BUILD)/synth_stages
 	$(call run_equivalence,$(BUILD)/6_final.v)
 
-eco2-signoff-lock:
-	taskset -c $(TOOL_CPUS) signoff run $(ECO2_SIGNOFF) --only lock --out $(ECO2_SIGNOFF_OUT)-lock
+# The lock item alone judges nothing where the lock is absent, so the
+# description of release 1.1's patched copy is checked with it.
+eco2-signoff-function: $(ECO_SOURCE)/design.json
+	taskset -c $(TOOL_CPUS) signoff run $(ECO2_SIGNOFF) --only lock,design --out $(ECO2_SIGNOFF_OUT)-function
 
 eco2-own-checks:
 	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) OWN=$(ECO2_OWN) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
