@@ -144,6 +144,36 @@ eco2-equivalence-run:
 	rm -rf $(BUILD)/synth_stages && cp -r $(ECO_BUILD)/synth_stages $(BUILD)/synth_stages
 	$(call run_equivalence,$(BUILD)/6_final.v)
 
+# ------------------------------------------------------------------------------
+# DRC of the change
+# ------------------------------------------------------------------------------
+# Sign-off's deck runs on windows that it draws, which hold little of the
+# change. The kit's deck of the flow therefore runs on clips of 9 um areas
+# around every rerouted net and used cell, cut from both layouts, and no
+# rule that release 1.1 keeps there may gain a marker.
+ECO2_DRC      := build/eco2-drc
+ECO2_DRC_DECK := $(PLATFORM)/drc/asap7.lydrc
+ECO2_DRC_JOBS ?= 8
+ECO2_DRC_BAD  := tests/cases/change_drc_bad
+ECO2_DRC_CHECK = python3 scripts/check_change_drc.py --level hbu_eco2 --windows $(ECO2_DRC)/windows.tsv
+
+.PHONY: eco2-change-drc eco2-change-drc-bad
+eco2-change-drc: $(ECO_BUILD)/6_final.gds $(ECO2_BUILD)/6_final.gds
+	rm -rf $(ECO2_DRC)
+	$(KLAYOUT_PYTHON) scripts/change_drc_windows.py --record $(ECO2_BUILD)/eco2_changes.txt \
+	    --def $(ECO2_BUILD)/6_final.def --start-gds $(ECO_BUILD)/6_final.gds --final-gds $(ECO2_BUILD)/6_final.gds \
+	    --out $(ECO2_DRC)
+	cd $(ECO2_DRC) && ls start_*.gds final_*.gds | sed 's/\.gds$$//' | taskset -c $(TOOL_CPUS) xargs -P $(ECO2_DRC_JOBS) \
+	    -I{} sh -c 'klayout -b -r $(ECO2_DRC_DECK) -rd in_gds={}.gds -rd report_file={}.lyrdb > {}.log 2>&1' || true
+	$(ECO2_DRC_CHECK) --folder $(ECO2_DRC) --report $(ECO2_DRC)/change_drc.txt
+
+# One window's final report gets a marker of a rule that release 1.1 keeps.
+eco2-change-drc-bad:
+	rm -rf $(ECO2_DRC)/bad
+	python3 $(ECO2_DRC_BAD)/plant_marker.py --windows $(ECO2_DRC)/windows.tsv --folder $(ECO2_DRC) --out $(ECO2_DRC)/bad
+	@$(call expect_failure,$(ECO2_DRC_CHECK) --folder $(ECO2_DRC)/bad --report $(ECO2_DRC)/bad/change_drc.txt \
+	    > /dev/null,$(ECO2_DRC)/bad/change_drc.txt,$(ECO2_DRC_BAD)/expected.txt)
+
 # The lock item alone judges nothing where the lock is absent, so the
 # description of release 1.1's patched copy is checked with it.
 eco2-signoff-function: $(ECO_SOURCE)/design.json
@@ -181,6 +211,7 @@ eco2-abstract-bad:
 # Sign-off of ECO 2, after that of ECO 1 in the same build folder.
 eco2-signoff:
 	$(MAKE) --no-print-directory eco2-pins-check
-	$(MAKE) --no-print-directory eco2-gds eco2-picture eco2-equivalence eco2-bad
+	$(MAKE) --no-print-directory eco2-gds eco2-picture eco2-equivalence eco2-bad eco2-change-drc \
+	    eco2-change-drc-bad
 	taskset -c $(TOOL_CPUS) signoff run $(ECO2_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco2-own-checks
