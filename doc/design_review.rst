@@ -598,8 +598,8 @@ The findings are listed in the table below.
 ========
 
 The review of the plan of ECO 2 found the three serious faults of rows DR-24
-to DR-26. Rows E-1 and E-2 were found by the project in the attempts of the
-ECO (``runs/20-eco2.rst``). The findings are listed in the table below.
+to DR-26. Rows H-1 to H-3 were found by the project in the attempts and
+checks of the ECO (``runs/20-eco2.rst``). The findings are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +646,7 @@ ECO (``runs/20-eco2.rst``). The findings are listed in the table below.
        as a buffer, and it refuses a form that inverts.
      - the stage's list of forms, sign-off's equivalence check (macro inputs)
        and structure check (constant outputs) on the final netlist
-   * - E-1
+   * - H-1
      - The nets of bits 36, 38 and 62 also feed the table's ``wd_in`` through
        a hold buffer. With the position pins moved and the hold buffer left
        on the driver's net, the driver lost about 30 fF of load, and the
@@ -660,7 +660,7 @@ ECO (``runs/20-eco2.rst``). The findings are listed in the table below.
        the two hold buffers left on the net lose less than 3 ps.
      - the stage's table and flow bar, and the SRAM hold check on sign-off's
        extraction
-   * - E-2
+   * - H-2
      - The macros' Liberty gives their 227 ps input slew limit as
        ``default_max_transition``, which the timer does not apply to their
        input pins, so the flow's limit report stayed empty while an AO22
@@ -669,3 +669,16 @@ ECO (``runs/20-eco2.rst``). The findings are listed in the table below.
      - The stage checks every moved SRAM pin against 227 ps at SS itself,
        and stops above it. INVx2 pairs drive the three-copy nets.
      - the stage's slew check, and sign-off's electrical check
+   * - H-3
+     - Sign-off's deck runs on 66 of the die's 330 windows, drawn at random.
+       On ECO 2's layout they hold 2 of the 7 used cells and 52 of the
+       562 um of rerouted signal wire, and two more draws (``--seed`` 1 and
+       2) would have raised that to 6 cells and 129 um.
+     - minor
+     - ``make eco2-change-drc`` runs the kit's deck of the flow on 9 um
+       areas around every rerouted net and used cell, clipped from release
+       1.1's and ECO 2's GDS, and fails on any marker of a rule that release
+       1.1 keeps in those areas. Markers of the 13 rules that release 1.1's
+       own wires already break there are listed.
+     - ``make eco2-change-drc`` and its faulty report
+       (``tests/cases/change_drc_bad``), in the sign-off of the level

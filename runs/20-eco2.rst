@@ -64,7 +64,7 @@ Attempt 1 used the form with the most delay. All moved pins rose to +38.0 to
 copies of bit 62 from group 51 gave 232 ps of slew at SS on ``u_pos0``
 ``wd_in[62]``. The macros' limit of 227 ps is their Liberty's
 ``default_max_transition``, which the timer does not apply to their pins, so
-the flow's limit report was empty (review row E-2). The stage now checks the
+the flow's limit report was empty (review row H-2). The stage now checks the
 limit itself. INVx2 pairs, with twice the drive, took the three-copy nets in
 attempt 2.
 
@@ -72,7 +72,7 @@ Attempt 2 lifted every moved pin to +21.6 ps or more, but the table's pins
 of bits 36, 38 and 62 fell from +30.4 to +36.5 ps to +13.1 to +16.2 ps on
 sign-off's extraction. With the three copies gone, the driver lost about
 30 fF of load, and the hold buffer's input slew fell from 124 to 141 ps to
-61 to 67 ps at SS (review row E-1). The flow read +14.4 ps on the worst of
+61 to 67 ps at SS (review row H-1). The flow read +14.4 ps on the worst of
 them, under the stage's bar of +15.7 ps. Attempt 3 moves the table's hold
 buffer behind the delay as well on those three nets, so that the driver's
 net holds only the stage's input. On bit 44 one pin moves, and the two
@@ -199,6 +199,36 @@ an SRAM pin. The ECO's own checks (``make eco2-own-checks``) add the SRAM
 hold check to the four of ECO 1, on sign-off's FF parasitics, and each
 rejected its faulty input.
 
+5.1  DRC of the change
+----------------------
+
+Sign-off's deck ran on 66 windows drawn at random, which held 2 of the 7
+used cells (``spare_57_1`` and ``spare_57_2``) and about 52 of the 562 um of
+rerouted signal wire, so DRC of the change was not covered by it (review
+row H-3). ``make eco2-change-drc`` (commit ``293fbf5``, on the layouts of
+this run) clipped 44 areas of 9 um, each with a border of 0.5 um, around
+every rerouted net and used cell from release 1.1's and ECO 2's GDS, ran the
+kit's KLayout deck of the flow on all 88 clips, and compared the markers
+whose centres lie in each area. Its report is given below.
+
+::
+
+    PASS  deck runs              88 of 88 runs finished and read
+    PASS  rules                  258 rules in every report
+    INFO  rule M2.A.1            4 new markers, the first in window 021 at (83.363, 111.015) um, 960 on the start layout
+    INFO  rule M3.S.6            1 new markers, the first in window 035 at (112.563, 81.164) um, 115 on the start layout
+    INFO  rule M5.S.2            42 new markers, the first in window 003 at (37.068, 109.953) um, 1388 on the start layout
+    INFO  rule M5.S.5            12 new markers, the first in window 012 at (79.272, 99.430) um, 408 on the start layout
+    INFO  rule M5.W.5            48 new markers, the first in window 003 at (37.068, 109.953) um, 1503 on the start layout
+    PASS  new markers            0 new markers of the 245 rules that the start layout keeps, in 44 windows (3564 um2); 107 more of the 13 rules that it breaks there
+    PASS  change drc             level hbu_eco2: no new marker of a rule that the start layout keeps
+
+The 107 markers of the five listed rules lie on the new wires and vias and
+are of the kinds that the router leaves on release 1.1's own wires in the
+same areas (5,346 markers there before the change, 5,399 after). They were not judged
+further. A report with one planted M3.S.1 marker in the channel of the
+position copies failed on all three expected lines.
+
 6  Not checked
 ==============
 
@@ -210,5 +240,7 @@ rejected its faulty input.
 * The two untouched pins at +10.9 and +11.5 ps stay as released, since they
   are over the bar; a top that loses 4 to 6 ps of hold by timing the block
   flat would take them under it.
-* DRC ran on the windows that sign-off draws (66 of 330), with the changed
-  nets in the channel of the position copies among them only by chance.
+* DRC of the whole die ran on the windows that sign-off draws (66 of 330).
+  The areas of the change were checked by ``make eco2-change-drc`` alone
+  (Section 5.1), with the kit's deck of the flow, whose rules differ from
+  sign-off's copy of it.

@@ -284,8 +284,13 @@ Open, or resting on estimates:
   those figures are estimates. The SRAMs are black boxes in the GDS, DRC and
   LVS, because the kit has no layout for them.
 - DRC ran on the windows that sign-off draws (66 of 330), not the whole die.
-  For the ECO they held every wire of the rerouted signal nets and every used
-  spare cell. The kit has no antenna rules and no LVS deck, so antennas were
+  For ECO 1 they held every wire of the rerouted signal nets and every used
+  spare cell. For ECO 2 they held 2 of the 7 used cells, so `make
+  eco2-change-drc` runs the kit's deck of the flow on 44 areas of 9 um
+  around the change, cut from both layouts: no rule that release 1.1 keeps
+  there gains a marker, and 107 new markers of the 13 rules that release
+  1.1's own wires already break there are counted and not judged
+  (`runs/20-eco2.rst`, Section 5.1). The kit has no antenna rules and no LVS deck, so antennas were
   not judged and LVS traced the metal to the cells' pins.
 - In release 1.1 the flag flop of ECO 1 is a spare flop on no scan chain, so
   the scan test does not reach it (`doc/integration.rst`, Section 6). In the
@@ -293,8 +298,18 @@ Open, or resting on estimates:
   pins (`doc/design_review.rst`, E-4).
 - The decaps have no Liberty view, and no dynamic drop was analysed.
 - In release 1.1, hold at FF is +6.3 ps, on writes into the position copies.
-  A top can lose 4 to 6 ps of that in flat timing. The grade keeps +17.5 ps
-  at every SRAM input and +9.5 ps at its worst register.
+  A top can lose 4 to 6 ps of that in flat timing. ECO 2 keeps +10.9 ps at
+  every SRAM input, the grade +17.5 ps and +9.5 ps at its worst register.
+- ECO 2: the thinnest SRAM inputs after the change are two it did not touch,
+  `u_pos2` `wd_in[57]` at +10.9 ps and `wd_in[45]` at +11.5 ps, over the bar
+  and as released. Moving the position pins behind the delay made the
+  table's branch of the same nets about 20 ps faster, so the table's hold
+  buffers moved too (`doc/design_review.rst`, H-1); the stage's bar of
+  +15.7 ps applies to the flow's extraction, and sign-off's extraction is
+  the judge. The macros' input slew limit (227 ps) is not applied by the
+  timer to their pins, so the stage checks it on the moved pins alone (H-2).
+  Setup and slew of the touched pins in the run record are the flow's
+  extraction.
 - With SLVT cells in the rows, every round of the routed timing repair is
   undone, because its trial fill finds no fillers, so the grade's route stage
   repairs hold once more with plain incremental routing
@@ -350,7 +365,7 @@ Open, or resting on estimates:
   west flit inputs into their port registers with 0 ps outside; two abutted
   copies timed flat keep +66.2 ps there. A top that drives `west_flit`
   otherwise has that margin alone. The link between a compact and a
-  low-power copy was not timed flat.
+  low-power copy is timed flat in both orders (`make mixed-rows`).
 - Low-power derivative: the clock tree builder's result turned on small
   changes of the netlist and of its settings (trees of 512 to 1,050
   buffers), so the settings were compared on one placement each and the
@@ -387,15 +402,16 @@ Open, or resting on estimates:
   survives, as mutant 110 does in the low-power derivative.
 - Deep-list derivative: the macro power of the 256x34 banks (0.96 mW at full
   rate) is the limits' estimate, scaled from the 256x32 macro, so its power
-  and drop are estimates. A row mixing release 1.0 and deep-list copies was
-  not timed flat. The model self-test of the patched copy was not run; it
+  and drop are estimates. A row mixing ECO 2 and deep-list copies is timed
+  flat in both orders; one mixing release 1.0 or 1.1 copies with deep-list
+  copies was not. The model self-test of the patched copy was not run; it
   would reject the header of the new run's generated case files.
 
 ## Use
 
 The project needs the installed `signoff` command (the sign-off, configured in
 `signoff/hbu.toml` for release 1.0, `signoff/hbu_eco1.toml` for ECO 1,
-`signoff/hbu_1200.toml` for speed grade 1200, `signoff/hbu_compact.toml`
+`signoff/hbu_eco2.toml` for ECO 2, `signoff/hbu_1200.toml` for speed grade 1200, `signoff/hbu_compact.toml`
 for the compact derivative, `signoff/hbu_compact_lp.toml` for the
 low-power derivative and `signoff/hbu_deep.toml` for the deep-list
 derivative),
@@ -408,7 +424,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the testbench in sign-off for release 1.0 (`lock`, `design`, `bench`,
+It runs its steps in lanes side by side (`scripts/ci.mk`): the steps that
+share a build folder run in order in one lane, each lane on CPUs of its own
+drawn from those present, the patched source copies are made first and the
+two pin checks last, and each step's log is kept in `build/ci`. It runs the testbench in sign-off for release 1.0 (`lock`, `design`, `bench`,
 `coverage`, `mutants`) and for the patched copy of ECO 1 (`lock`, `design`,
 `bench`), the flow through global placement and repair, equivalence of the
 placed netlist with the RTL, `signoff run --early` on the placed DEF, the
@@ -423,23 +442,30 @@ derivative. For the deep-list derivative it runs `lock`, `design` and the
 twelve runs of its `bench`, its flow through placement with `signoff run
 --early`, equivalence of its placed netlist, its floorplan check (also on its
 bad floorplan), its feed points and the check that its pins are those of
-release 1.0. The synthesis of both derivatives reads a dump of the ports on
-the workload run, which CI writes first.
+release 1.0. For ECO 2 it runs `lock` and `design`, the stage on ECO 1's
+routed layout (which builds release 1.0 to its final layout and ECO 1 first)
+and the stage's faulty settings, each of which must stop it. The synthesis
+of both derivatives reads a dump of the ports on the workload run, which CI
+writes first.
 
 `make signoff` rebuilds release 1.0 from an empty build folder to GDS and
 signs it off, then applies the patches of `eco/` to a copy in `build/eco1/src`,
 synthesizes the patched RTL, runs the ECO script `eco/eco1.tcl` on the routed
 1.0 database, merges its GDS, proves it equal to the patched RTL and signs it
-off, and then builds speed grade 1200 and the compact derivative from the same
+off, then runs the ECO 2 script `eco/eco2.tcl` on the routed database of ECO
+1, after comparing its list of pins with the SRAM hold check of ECO 1 on
+sign-off's extraction, proves it equal to the patched RTL and signs it off,
+and then builds speed grade 1200 and the compact derivative from the same
 patched copy in `build/g1200` and `build/compact` and signs them off, and the
 low-power derivative from a copy with the patches of 1.4 in
 `build/compact_lp`, and the deep-list derivative from a copy of that with the
-patches of 1.5 in `build/deep` (about 130 minutes in all, up to 36 GB of memory). After each sign-off it runs the
-project's own checks of that final netlist (scan shift through every chain,
-four-state reset, the one-cycle accumulate loop, SLVT share, and for the grade
-and the derivative the hold margin at the SRAM pins), and shows that each
-rejects its faulty input. Sign-off's reports go to `build/signoff/hbu`,
-`build/signoff/hbu_eco1`, `build/signoff/hbu_1200`,
+patches of 1.5 in `build/deep` (about 150 minutes in all, up to 36 GB of
+memory). After each sign-off it runs the project's own checks of that final
+netlist (scan shift through every chain, four-state reset, the one-cycle
+accumulate loop, SLVT share, and for ECO 2, the grade and the derivatives
+the hold margin at the SRAM pins), and shows that each rejects its faulty
+input. Sign-off's reports go to `build/signoff/hbu`,
+`build/signoff/hbu_eco1`, `build/signoff/hbu_eco2`, `build/signoff/hbu_1200`,
 `build/signoff/hbu_compact`, `build/signoff/hbu_compact_lp` and
 `build/signoff/hbu_deep`; for the two derivatives the slew table of the macro
 clock pins and the power by group, unit and clock gate follow (`make
@@ -448,8 +474,12 @@ lp-macro-clock-slew`, `make lp-power-table`, `make deep-macro-clock-slew`,
 derivative's power on its own run of 2,048 triplets.
 Other targets are `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `picture`, `final-picture`, `module-picture`, `eco-source`,
-`eco-synth`, `eco`, `eco-gds`, `eco-picture`, `eco-equivalence`,
-`power-sources`, `worst-paths`, `equivalence`, `early`, `leakage` (leakage by
+`eco-synth`, `eco`, `eco-gds`, `eco-picture`, `eco-equivalence`, `eco2`,
+`eco2-gds`, `eco2-picture`, `eco2-equivalence`, `eco2-bad` (the stage's
+faulty settings), `eco2-change-drc` and `eco2-change-drc-bad` (DRC of the
+areas of the change), `eco2-pins` and `eco2-pins-check` (the pins to fix, from
+the SRAM hold check of ECO 1 on sign-off's extraction), `eco2-sram-hold`
+(an attempt judged on sign-off's extraction of its layout), `power-sources`, `worst-paths`, `equivalence`, `early`, `leakage` (leakage by
 Vt at TT and SS) and `clean`. Any of them runs on the grade as
 `make g1200-TARGET`, on the derivative as `make compact-TARGET` and on the
 low-power derivative as `make lp-TARGET` and on the deep-list derivative as
@@ -476,20 +506,26 @@ derivative into `build/views-compact`, with the trial route of two abutted
 copies, and `make lp-handoff` those of the low-power derivative into
 `build/views-compact-lp`, with the abstract's pins held to the compact
 abstract, and `make deep-handoff` those of the deep-list derivative into
-`build/views-deep`, with the abstract's pins held to release 1.0's abstract.
+`build/views-deep`, with the abstract's pins held to release 1.0's abstract,
+and `make eco2-handoff` those of ECO 2 into `build/views-eco2`, with the
+abstract held to release 1.1's byte for byte. `make mixed-rows` times flat
+the link between abutted copies of two levels, ECO 2 beside the deep-list
+derivative and the compact beside the low-power derivative, in both orders,
+and `make mixed-rows-bad` shows that it rejects a planted load.
 `make release` runs `make signoff` with the release bars of the sign-off
-command, then builds and checks the views of ECO 1, of the grade and of the
-three derivatives, gives the leakage of the five, and logs all of it to
-`build/release.log`. `doc/integration.rst` gives the integration notes,
-Section 10 for the grade, Section 11 for the compact derivative, Section 12
-for the low-power derivative and Section 13 for the deep-list derivative.
+command, then builds and checks the views of both ECOs, of the grade and of
+the three derivatives, times the mixed rows, gives the leakage of the six,
+and logs all of it to `build/release.log`. `doc/integration.rst` gives the
+integration notes, Section 10 for the grade, Section 11 for the compact
+derivative, Section 12 for the low-power derivative, Section 13 for the
+deep-list derivative and Section 14 for ECO 2.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
-| `eco/` | patches of release 1.1 (0001 to 0005), of the low-power derivative (0006 to 0008) and of the deep-list derivative (0009 to 0013), the ECO script and its picture |
+| `eco/` | patches of release 1.1 (0001 to 0005), of the low-power derivative (0006 to 0008) and of the deep-list derivative (0009 to 0013), the scripts of ECO 1 and ECO 2, the pins of ECO 2, the picture script |
 | `model/` | bit-exact reference model, test case generator, saturation bounds |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
@@ -497,7 +533,7 @@ for the low-power derivative and Section 13 for the deep-list derivative.
 | `tests/` | generated cases, unit benches, model self-test, faulty inputs of the own checks, the port dump of the workload run |
 | `constraints/` | SDC of modes `func` and `shift`, and the functional SDC of speed grade 1200 |
 | `flow/` | floorplan, pins, power grid, scan, spares, placement, decaps, routing, pictures and views |
-| `scripts/` | floorplan check, own checks of the final netlist, view checks, feed points, hand-off and ECO targets |
+| `scripts/` | floorplan check, own checks of the final netlist, view checks, feed points, hand-off, ECO, mixed-row and CI targets |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of 1.0, ECO 1, speed grade 1200, the compact, low-power and deep-list derivatives, locked limits, IR feed points |
+| `signoff/` | sign-off configurations of 1.0, ECO 1, ECO 2, speed grade 1200, the compact, low-power and deep-list derivatives, locked limits, IR feed points |
 | `runs/` | table and records of the runs |
