@@ -383,6 +383,20 @@ macro-clock-slew: $(BUILD)/6_final.odb
 	done
 	tail -n +1 $(BUILD)/macro_clock_slew_*.txt
 
+# Slew at every SRAM input pin at SS, with sign-off's parasitics, against
+# the 227 ps of the macros' Liberty, which neither the timer nor sign-off
+# applies to input pins: make macro-input-slew, or eco2-macro-input-slew and
+# so on. It is not part of make signoff (runs/21-release-1.6.rst).
+MACRO_INPUT_SLEW_LIMIT := 227
+
+.PHONY: macro-input-slew
+macro-input-slew: $(BUILD)/6_final.odb
+	test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "no $(SIGNOFF_OUT)/parasitics/SS.spef"; exit 1; }
+	export SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef SLEW_REPORT=$(BUILD)/macro_input_slew.txt \
+	    SLEW_LIMIT=$(MACRO_INPUT_SLEW_LIMIT); \
+	$(call run_report,flow/macro_input_slew.tcl,$(BUILD)/macro_input_slew.log) || { cat $(BUILD)/macro_input_slew.txt; exit 1; }
+	cat $(BUILD)/macro_input_slew.txt
+
 # Congestion map at global route, drawn from the router's guides of a new
 # global route on the clock tree stage: make congestion-map, or
 # lp-congestion-map.
