@@ -598,8 +598,8 @@ The findings are listed in the table below.
 ========
 
 The review of the plan of ECO 2 found the three serious faults of rows DR-24
-to DR-26. Rows H-1 to H-3 were found by the project in the attempts and
-checks of the ECO (``runs/20-eco2.rst``). The findings are listed in the table below.
+to DR-26. Rows H-1 to H-4 were found by the project in the attempts and
+checks of the ECO (``runs/20-eco2.rst``, ``runs/21-release-1.6.rst``). The findings are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -682,3 +682,16 @@ checks of the ECO (``runs/20-eco2.rst``). The findings are listed in the table b
        own wires already break there are listed.
      - ``make eco2-change-drc`` and its faulty report
        (``tests/cases/change_drc_bad``), in the sign-off of the level
+   * - H-4
+     - The macros' Liberty states 227 ps as ``default_max_transition``, and
+       its tables end there. The timer applies that default to output pins
+       alone, and sign-off's electrical check passed, while the write enable
+       of the three position copies, one AND3x1, reaches them with 255.8 ps
+       at SS on sign-off's extraction in release 1.1 and ECO 2 (release 1.0
+       alike). ECO 2 did not touch that net.
+     - minor
+     - None in this release: the macros' views are typical-only stand-ins
+       whose setup and hold do not depend on slew. The net is listed for a
+       later change, together with any such pin of the other levels.
+     - ``make macro-input-slew`` for each level (not part of ``make
+       signoff``), listed in the README and in the run record of release 1.6

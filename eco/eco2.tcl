@@ -44,7 +44,7 @@ proc microns {dbu} {
 # ------------------------------------------------------------------------------
 # The pins come from the SRAM hold check on sign-off's extraction of release
 # 1.1. Sign-off reads up to 5.7 ps less hold than the flow on the SRAM inputs,
-# so the stage holds every moved pin to the bar plus that gap on its own
+# so the stage holds every touched path to the bar plus that gap on its own
 # extraction.
 set pin_file  $::env(ECO2_PINS)
 set forms     $::env(ECO2_FORMS)
