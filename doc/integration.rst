@@ -1237,7 +1237,72 @@ Pin                    1.1 (ps)    ECO 2 (ps)
 ``u_table`` wd_in[62]  +36.5       +58.9
 =====================  ==========  ==========
 
-The worst hold at FF of the block is now +6.8 ps at the west flit input
-``west_flit[6]``, within the link budgets of Section 4.1 (release 1.1:
-+6.3 ps at ``u_pos2`` ``wd_in[38]``). A top that times the block flat can
+Two ECO 2 copies abutted keep +426.4 ps of setup at SS and +81.4 ps of hold
+at FF on their link, as release 1.1. The worst hold at FF of the block is
+now +6.8 ps at the west flit input ``west_flit[6]``, within the link budgets
+of Section 4.1 (release 1.1: +6.3 ps at ``u_pos2`` ``wd_in[38]``). A top that times the block flat can
 lose 4 to 6 ps of an SRAM margin, which the +10 ps bar allows for.
+
+14.3  Mixed rows
+----------------
+
+Copies of different levels that share an outline and a clock may abut in one
+row: an ECO 2 copy beside a deep-list copy, and a compact copy beside a
+low-power copy. ``make mixed-rows`` times the link between two such copies
+flat, from the hand-off netlists and parasitics of both levels, with the
+clock, uncertainty and derates of Section 4.2 and one corner a session. The
+worst slack of each link in each order is given in the table below (west
+copy first).
+
+======================  ================  ==========  =========  =========  =========
+Row                     Link              Setup SS    Hold SS    Hold TT    Hold FF
+======================  ================  ==========  =========  =========  =========
+ECO 2, deep list        flit and valid    +367.4      +195.1     +124.3     +84.3
+ECO 2, deep list        credit            +481.5      +263.5     +171.8     +120.9
+deep list, ECO 2        flit and valid    +326.1      +173.2     +111.3     +73.1
+deep list, ECO 2        credit            +409.7      +332.9     +224.8     +164.7
+compact, low power      flit and valid    +382.6      +135.1     +93.9      +67.1
+compact, low power      credit            +439.3      +309.1     +199.3     +140.4
+low power, compact      flit and valid    +479.8      +142.3     +94.6      +65.1
+low power, compact      credit            +506.7      +256.2     +169.1     +121.4
+======================  ================  ==========  =========  =========  =========
+
+Every link passes. A copy's flit outputs drive the neighbour's input wire,
+so the figures of a mixed row cannot be taken from the two same-level pairs;
+they lie between or near those of the two levels' own pairs. The speed grade
+runs at another clock, and the two outlines do not abut in one row, so no
+other mixed row is timed.
+
+14.4  Views
+-----------
+
+``make eco2-handoff`` writes the views of ECO 2 to ``build/views-eco2`` from
+the layout in ``build/eco2``, with the sessions and checks of Section 8,
+each timing view in a session of its own corner, and with the abstract held
+to release 1.1's, which is built beside it from ECO 1's layout. The views
+and their checksums are given in the table below.
+
+================  ==========  ================================================================
+File              Bytes       SHA-256
+================  ==========  ================================================================
+``hbu.gds``       81,624,540  ``dce8dbbe160ec16a48fc1d3e030282425b99bb2f72408718f476e80d6b2630fe``
+``hbu.spef``      47,904,498  ``708bbf45f0c270242d29c541bc20dbbde6f0dbd65f2a07649230cce1ec3814a5``
+``hbu.lef``       49,979      ``59212fb35145cf0f8ef1722a35a89465157fa239a39da10a572d4734ae527ef1``
+``hbu.v``         6,513,416   ``56e6b8156d4f7460e2223e30919b039accd3b520f19b4af4eb401201e5685254``
+``hbu_pg.v``      31,568,186  ``38e804a12f5169c98a59ea8e2dc517884b609b38e658fc6b2ed55bae68e9b850``
+``hbu.sdc``       141,415     ``8fde659973def9618076739b285a5f45efd4b053a19efd934910e8682e0ef1cc``
+``hbu_ss.lib``    797,904     ``16d011b28b2b92feb1cce5ef15b37d7014c9f5a66efaa99a30767b445dd49dfd``
+``hbu_tt.lib``    782,287     ``4017a74d8bf6e304edfef95d6b300e1ed2e48632326b759875d925b68df9c4f8``
+``hbu_ff.lib``    773,107     ``44e621b8942997dd234c14814b5a660633a620e57294f031d322a290c7ed6a76``
+================  ==========  ================================================================
+
+The abstract passed the checks against the layout and against release 1.1's
+abstract (303 of 303 pins with the reference's layers and rectangles), and
+equals it byte for byte, so a top that holds release 1.0's or 1.1's abstract
+places an ECO 2 copy unchanged. The SS, TT and FF models agreed with flat
+timing on every port class (57 of 57 comparisons), and the netlists' ports agree with the RTL; each
+check rejected its faulty view. The GDS carries the time it was written, so
+its checksum changes from build to build.
+
+The layout behind them is ``build/eco2/6_final.def``, SHA-256
+``a0c0aa09a484b8db251b9830df25e6b80528c7d39237fa6d05bbb26950b245aa``.

@@ -32,6 +32,8 @@ Run   Stage reached               Commit       WNS (ps)  TNS (ps)  Hold      Ove
 17    release 1.4                 ``edfeb66``  +28.3     0         +2.9      0         0      53,119      8,177.9
 18    deep list, sign-off         ``efb1844``  +33.6     0         +8.5      0         0      53,243      8,211.1
 19    release 1.5                 ``81385ae``  +33.6     0         +8.5      0         0      53,243      8,211.1
+20    ECO 2 on ECO 1, sign-off    ``9dc2b74``  +20.1     0         +6.8      0         0      51,667      8,080.3
+21    release 1.6                 ``d04aef8``  +20.1     0         +6.8      0         0      51,667      8,080.3
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 
 Runs 10 and 11 are ECO 1, whose figures are those of its configuration
@@ -42,8 +44,8 @@ compact derivative (configuration ``hbu_compact``) at 941 ps, and run 15
 signs off ``hbu``, ``hbu_eco1`` and ``hbu_1200`` again with the figures of
 runs 11 and 13. Runs 16 and 17 give the figures of the low-power derivative
 (``hbu_compact_lp``), and runs 18 and 19 those of the deep-list derivative
-(``hbu_deep``); each release run signs off the earlier levels again with
-their earlier figures. Area is the standard-cell area
+(``hbu_deep``), and runs 20 and 21 those of ECO 2 (``hbu_eco2``); each
+release run signs off the earlier levels again with their earlier figures. Area is the standard-cell area
 in um2. Hold of run 2 is taken with an ideal clock before any hold repair.
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout,
 hold at the fast corner, and DRC counts the deck's violations beyond the stock
@@ -70,3 +72,5 @@ Records:
 * ``17-release-1.4.rst``: release run of 1.4, SIGNOFF PASS of all five levels with ``--release``, views of ECO 1, the grade and both derivatives, leakage at TT and SS
 * ``18-deep.rst``: deep-list derivative, two macro arrangements placed and globally routed, one attempt, macro clock pin slews, drop at all 48 offsets, SIGNOFF PASS of ``hbu_deep``
 * ``19-release-1.5.rst``: release run of 1.5, SIGNOFF PASS of all six levels with ``--release``, views of ECO 1, the grade and the three derivatives, leakage at TT and SS
+* ``20-eco2.rst``: ECO 2 on spare cells, pins from sign-off's extraction, three attempts, every touched pin before and after, DRC of the change, SIGNOFF PASS of ``hbu_eco2``
+* ``21-release-1.6.rst``: release run of 1.6, SIGNOFF PASS of all seven levels with ``--release``, views of both ECOs, the grade and the three derivatives, mixed rows, SRAM input slew of every level

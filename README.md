@@ -15,7 +15,10 @@ same unit at 941 ps in a die of 190.944 x 127.296 um, 19% smaller, placed at
 compact unit with its power recovered: 38.5 mW at TT on the workload against
 55.9 mW, in the same outline and pins. The deep-list derivative, level
 `hbu_deep`, is the low-power unit with a list of up to 2,048 triplets in eight
-memory banks with parity, in the outline and pins of release 1.0.
+memory banks with parity, in the outline and pins of release 1.0. ECO 2,
+level `hbu_eco2`, is release 1.1 with delay on spare cells in front of the
+SRAM write data inputs whose hold at FF was under +10 ps, in metal alone,
+and is what a slot of release 1.0 or 1.1 should now take.
 
 ![Routed layout of hbu](doc/figures/hbu_routed.png)
 
@@ -23,7 +26,8 @@ The picture shows the routed layout of release 1.1: the nine SRAM macros in
 one row along the north edge, with a channel at every pin edge, the link pins
 in the southern part of the west and east edges, and clock, reset and scan
 pins on the south edge. `doc/figures/hbu_eco1_changes.png` marks the spare
-cells and the rerouted nets of ECO 1, and `doc/figures/hbu_placed_modules.png`
+cells and the rerouted nets of ECO 1, `doc/figures/hbu_eco2_changes.png`
+those of ECO 2, and `doc/figures/hbu_placed_modules.png`
 shows the placement coloured by module. `doc/figures/hbu_1200_routed.png` shows
 the routed layout of speed grade 1200, with the same macro row and pins, and
 `doc/figures/hbu_compact_routed.png` and
@@ -41,7 +45,7 @@ plan that was tried and not taken.
 
 ## Status
 
-This is release 1.5. It holds five levels:
+This is release 1.6. It holds six levels:
 
 - `hbu`, release 1.1 as released: release 1.0 with ECO 1, which reports a
   position, topology or table write during COMPUTE in bit 106 of the status
@@ -50,6 +54,13 @@ This is release 1.5. It holds five levels:
   RTL, testbench, model, constraints and flow are unchanged, and the RTL,
   model and testbench of 1.1 are patches in `eco/` (`doc/specification.rst`,
   Section 17).
+- `hbu_eco2`, ECO 2: release 1.1 with delay from 7 spare cells, in metal and
+  vias alone, in front of the SRAM write data inputs that kept less than
+  +10 ps of hold at FF, so that every SRAM input of release 1.1 now keeps
+  +10.9 ps or more on sign-off's extraction. Its function, pins, abstract
+  and limits are those of release 1.1, and no cell is added, removed, moved
+  or resized (`doc/specification.rst`, Section 22). **A slot of release 1.0
+  or 1.1 should now take `hbu_eco2`.**
 - `hbu_1200`, speed grade 1200: the function of release 1.1 at 833 ps
   (1.2 GHz) at SS, placed and routed anew in the outline, pins and pin order
   of release 1.0, with SLVT on 8.1% of the cells (`doc/specification.rst`,
@@ -82,37 +93,76 @@ This is release 1.5. It holds five levels:
   after those of release 1.4 (`doc/specification.rst`, Section 21). A copy
   drops into a slot of release 1.0.
 
-`make release` on a clean checkout of commit `81385ae`, into an empty
-build folder, in 132 minutes, rebuilt the 1.0 layout unchanged (final DEF
-SHA-256 `8e7ee8ca...`), ran ECO 1 on it (`f9e3a0c3...`, as in release 1.1),
-built the grade (`9bde32d9...`, as in release 1.2), the compact derivative
-(`87628d28...`, as in release 1.3), the low-power derivative (`9c48d354...`,
-as in release 1.4) and the deep-list derivative (`461dbed9...`, the DEF of
-run 18), and printed, with `--release`:
+`make release` on a clean checkout of commit `d04aef8`, into an empty
+build folder, in 169 minutes, rebuilt the 1.0 layout unchanged (final
+DEF SHA-256 `8e7ee8ca...`), ran ECO 1 on it (`f9e3a0c3...`, as in release
+1.1) and ECO 2 on that (`a0c0aa09...`, the DEF of run 20), built the grade
+(`9bde32d9...`, as in release 1.2), the compact derivative (`87628d28...`,
+as in release 1.3), the low-power derivative (`9c48d354...`, as in release
+1.4) and the deep-list derivative (`461dbed9...`, as in release 1.5), and
+printed, with `--release`:
 
     SIGNOFF PASS hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hbu_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_compact_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_deep: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The project's own checks passed on all six final netlists and rejected
-their faulty inputs, the hand-off views of ECO 1, the grade and the three
-derivatives passed their checks, and two abutted copies of the compact
-derivative routed pin to pin (`runs/19-release-1.5.rst`). No item is
-pending: `tb/pending` is empty. Every figure of the deep-list derivative
-below comes from that run, but for the drop at the 48 bump offsets, the
-power of the deep-list run and the floorplan trials, which come from run 18
-on the same final DEF (`runs/18-deep.rst`). The figures of the earlier
-levels equal those of their own release runs. The commits after `81385ae`
-change the documents alone.
+The project's own checks passed on all seven final netlists and rejected
+their faulty inputs, the stage of ECO 2 stopped on each of its faulty
+settings, the hand-off views of both ECOs, the grade and the three
+derivatives passed their checks (ECO 2's abstract equals release 1.1's byte
+for byte), two abutted copies of the compact derivative routed pin to pin,
+and the four mixed rows passed flat timing (`runs/21-release-1.6.rst`). No
+item is pending: `tb/pending` is empty. The DRC of the areas of ECO 2's
+change (`make eco2-change-drc`, commit `293fbf5`) ran on the layouts of this
+release run afterwards; it is part of `make signoff` from that commit on.
+Every figure of ECO 2 below comes from the release run, but for the touched
+pins and the attempts, which come from run 20 on the same final DEF
+(`runs/20-eco2.rst`). The figures of the earlier levels equal those of their
+own release runs. The commits after `d04aef8` change the documents, CI and
+one comment of the ECO 2 script, and add the DRC of the change and a report
+of the slew at the SRAM inputs (`make macro-input-slew`), which ran on this
+release run's layouts (`runs/21-release-1.6.rst`, Section 2).
+
+The targets of ECO 2 are given in the table below, beside the figures of
+release 1.1 (`hbu_eco1`) where they differ, both from the release run of
+1.6.
+
+| Target | Limit, ECO 2 | Measured, ECO 2 | `hbu_eco1` |
+|---|---|---|---|
+| Function | release 1.1's, unchanged | equivalence with release 1.1's synthesis, the patched RTL and the eleven runs on RTL, synthesized and final netlists: pass | the same |
+| Metal-only change | no cell added, removed, moved or resized | none of each, 7 spare cells used, 15 nets rerouted | 13 spare cells, 33 nets, on release 1.0 |
+| Frozen against release 1.1's final DEF | ports, pins, pin order, outline, placement, base layers, clock tree | all unchanged, nothing under `except` | against release 1.0, the flag flop excepted |
+| Hold at every SRAM input, FF, sign-off's extraction | at least +10 ps | +10.9 ps (`u_pos2` `wd_in[57]`, untouched), 0 of 770 timed inputs under the bar (24 more tied) | +6.3 ps, 5 under the bar |
+| SRAM pins on the changed nets, hold at FF | at least +10 ps | +24.0 to +65.2 ps (16 pins) | +6.3 to +41.8 ps |
+| Slew at the moved SRAM pins, SS | under 227 ps | at most 147.3 ps (flow's extraction) | at most 118.3 ps |
+| Setup of the touched paths, SS | slack >= 0 | +473.7 ps or more (flow's extraction) | +549.2 ps or more |
+| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +20.1 ps (TT +264.2, FF +320.4) | +20.1 ps (TT +264.2, FF +320.1) |
+| Setup in shift, 10 ns | slack >= 0 | +4,665 ps at SS | +4,665 ps at SS |
+| Hold at SS, TT, FF | slack >= 0 | +24.0, +13.2, +6.8 ps (worst at FF now the west flit input, 0 ps budget outside) | +23.6, +13.9, +6.3 ps |
+| Link port budgets | 376 ps in and out | met | met |
+| Link between two abutted copies, flat | slack >= 0 | setup +426.4 ps at SS, hold +81.4 ps at FF | +426.4, +81.4 ps |
+| Mixed rows, flat | slack >= 0 | beside `hbu_deep`, both orders: setup at least +326.1 ps at SS, hold at least +73.1 ps at FF; all eight links of the mixed rows pass | none |
+| Port skew at port registers | 5% or 30 ps of the mean | 10.7 ps | 10.7 ps |
+| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst +89.2 ps | +89.2 ps |
+| Static IR drop per rail | 2% | 1.27% VSS, 0.77% VDD (estimate) | 1.27% VSS, 0.77% VDD |
+| Power at TT, workload | none | 56.2 mW, 44.2 mW in macros (estimate) | 56.2 mW, 44.2 mW in macros |
+| Wire length | none | 296,609 um | 296,455 um |
+| Leakage of the cells, TT and SS | none | 20.16 and 214.58 uW by `make leakage` | 20.17 and 214.60 uW |
+| DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes); no new marker of a rule that release 1.1 keeps in the 44 areas of the change | 0, pass |
+| Abstract | equal to release 1.1's byte for byte | equal (SHA-256 `59212fb3...`), pins against release 1.1's abstract: pass | release 1.0's |
+| Hand-off views | checked against the layout | LEF, SS, TT and FF models (57 of 57 comparisons), netlist ports, pins against release 1.1's abstract: pass | pass |
+| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, as in release 1.1 | the same |
+| Testbench coverage, mutants | as for `hbu` | 99.4% and 98.7%, 30 of 30 and 20 of 20 | 99.4%, 98.7%, 30 of 30, 20 of 20 |
 
 The targets of the deep-list derivative are given in the table below,
 beside the figures of `hbu_compact_lp` where they differ (sign-off's figures
-of the release run of 1.5; the drop at the 48 bump offsets, the power of the
-deep-list run and the floorplan trials come from run 18 on the same final
-DEF, `runs/18-deep.rst`).
+of the release run of 1.5, which the release run of 1.6 repeated; the drop
+at the 48 bump offsets, the power of the deep-list run and the floorplan
+trials come from run 18 on the same final DEF, `runs/18-deep.rst`).
 
 | Target | Limit, deep list | Measured, deep list | `hbu_compact_lp` |
 |---|---|---|---|
@@ -151,8 +201,8 @@ DEF, `runs/18-deep.rst`).
 
 The targets of the low-power derivative are given in the table below,
 beside the figures of `hbu_compact` where they differ (sign-off's figures of
-the release run of 1.4, `runs/17-release-1.4.rst`, which the release run of
-1.5 repeated; the power by group is in `doc/specification.rst`, Section
+the release run of 1.4, `runs/17-release-1.4.rst`, which the release runs of
+1.5 and 1.6 repeated; the power by group is in `doc/specification.rst`, Section
 20.1, and the attempts in `runs/16-compact-lp.rst`).
 
 | Target | Limit, low power | Measured, low power | `hbu_compact` |
@@ -186,7 +236,7 @@ the release run of 1.4, `runs/17-release-1.4.rst`, which the release run of
 The targets of the compact derivative are given in the table below, beside
 the figures of release 1.1 where they differ, from the release run of 1.3
 (`runs/15-release-1.3.rst`) and, for the drop at the bump offsets, run 14.
-The release runs of 1.4 and 1.5 signed it off again with the same final DEF and
+The release runs of 1.4 to 1.6 signed it off again with the same final DEF and
 figures.
 
 | Target | Limit, derivative | Measured, derivative | Release 1.1 |
@@ -218,7 +268,7 @@ figures.
 
 The targets of the grade are given in the table below, beside the figures of
 release 1.1 where they differ, from the release run of 1.2
-(`runs/13-release-1.2.rst`). The release runs of 1.3 to 1.5 signed the
+(`runs/13-release-1.2.rst`). The release runs of 1.3 to 1.6 signed the
 grade off again with the same final DEF and figures.
 
 | Target | Limit, grade 1200 | Measured, grade 1200 | Release 1.1 |
@@ -246,7 +296,7 @@ grade off again with the same final DEF and figures.
 | Hand-off views | checked against the layout | LEF, SS, TT and FF models, netlist ports, pins against 1.0's abstract: pass | pass |
 
 The figures of release 1.1 are given in the table below, from its own release
-run (`runs/11-release-1.1.rst`). The release runs of 1.2 to 1.5 signed
+run (`runs/11-release-1.1.rst`). The release runs of 1.2 to 1.6 signed
 it off again with the same final DEFs and figures.
 
 | Target | Limit | Measured, release 1.1 |
@@ -300,6 +350,16 @@ Open, or resting on estimates:
 - In release 1.1, hold at FF is +6.3 ps, on writes into the position copies.
   A top can lose 4 to 6 ps of that in flat timing. ECO 2 keeps +10.9 ps at
   every SRAM input, the grade +17.5 ps and +9.5 ps at its worst register.
+- The macros' Liberty gives 227 ps as `default_max_transition`, which the
+  timer applies to output pins alone, so sign-off's electrical check does
+  not read it at the SRAM inputs. `make macro-input-slew` does, on
+  sign-off's SS parasitics: the write enable of the three position copies,
+  one AND3x1, reaches them with 255.4 to 255.8 ps in release 1.0, 1.1 and
+  ECO 2, and three topology banks of the deep-list derivative see up to
+  240.7 ps on `wd_in[31]`; the grade and the compact and low-power
+  derivatives stay under it (`doc/design_review.rst`, H-4). The macros'
+  views are typical-only stand-ins whose timing does not depend on slew, so
+  this is listed and not fixed; the report is not part of `make signoff`.
 - ECO 2: the thinnest SRAM inputs after the change are two it did not touch,
   `u_pos2` `wd_in[57]` at +10.9 ps and `wd_in[45]` at +11.5 ps, over the bar
   and as released. Moving the position pins behind the delay made the
@@ -380,10 +440,13 @@ Open, or resting on estimates:
   0.004 points, and the release run signs off that offset. The trial route
   of two abutted copies was not run again, since the abstract equals the
   compact one.
-- `make ci` took 21 minutes 38 seconds on a clean clone of commit `efdab50`
-  (32 of 32 steps, `runs/19-release-1.5.rst`), above the aim of 20 minutes:
-  the deep-list derivative's seven steps added about 10 minutes, and the
-  steps run one after another on the same eight cores.
+- `make ci` runs its steps in six lanes side by side; on a clean clone of
+  commit `c293f61` with an empty HOME it passed 36 of 36 steps in 7 minutes
+  34 seconds on the 15 cores of an idle machine (21 minutes 38 seconds for
+  32 steps one after another in release 1.5). The lanes share the CPUs by a
+  table of measured step times in `scripts/ci.mk`, which must be kept up to
+  date when steps change; a new step must go into the lane that owns its
+  build folder.
 - Deep-list derivative: the testbench of release 1.1 as locked fails all
   eleven runs on its RTL, each on one bookkeeping error of the SRAM enable
   rule, which knows nine memories; `eco/0012` gives the rule fifteen, and the
@@ -459,7 +522,7 @@ and then builds speed grade 1200 and the compact derivative from the same
 patched copy in `build/g1200` and `build/compact` and signs them off, and the
 low-power derivative from a copy with the patches of 1.4 in
 `build/compact_lp`, and the deep-list derivative from a copy of that with the
-patches of 1.5 in `build/deep` (about 150 minutes in all, up to 36 GB of
+patches of 1.5 in `build/deep` (about 170 minutes in all, up to 36 GB of
 memory). After each sign-off it runs the project's own checks of that final
 netlist (scan shift through every chain, four-state reset, the one-cycle
 accumulate loop, SLVT share, and for ECO 2, the grade and the derivatives
