@@ -517,7 +517,8 @@ synthesizes the patched RTL, runs the ECO script `eco/eco1.tcl` on the routed
 1.0 database, merges its GDS, proves it equal to the patched RTL and signs it
 off, then runs the ECO 2 script `eco/eco2.tcl` on the routed database of ECO
 1, after comparing its list of pins with the SRAM hold check of ECO 1 on
-sign-off's extraction, proves it equal to the patched RTL and signs it off,
+sign-off's extraction, proves it equal to the patched RTL, runs the stage's
+faulty settings and the DRC of the areas of the change, and signs it off,
 and then builds speed grade 1200 and the compact derivative from the same
 patched copy in `build/g1200` and `build/compact` and signs them off, and the
 low-power derivative from a copy with the patches of 1.4 in
