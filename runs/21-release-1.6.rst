@@ -107,8 +107,31 @@ low-power derivative  18.38        197.43
 deep-list derivative  17.85        192.26
 ====================  ===========  ===========
 
-The manifest of ECO 2's views and the mixed rows' figures are given in *HBU
-integration notes*, Sections 14.3 and 14.4.
+The manifest of ECO 2's views is given in *HBU integration notes*, Section
+14.4.
+
+``make mixed-rows`` timed the link between abutted copies of two levels
+flat, one corner a session, from the views of this run. Its table is given
+below (slack in ps, west copy first).
+
+::
+
+    Pair                West        East        Link             Setup SS   Hold SS   Hold TT   Hold FF  Result
+    eco2-deep           eco2        deep        flit and valid      367.4     195.1     124.3      84.3  pass
+    eco2-deep           eco2        deep        credit              481.5     263.5     171.8     120.9  pass
+    eco2-deep           deep        eco2        flit and valid      326.1     173.2     111.3      73.1  pass
+    eco2-deep           deep        eco2        credit              409.7     332.9     224.8     164.7  pass
+    compact-compact_lp  compact     compact_lp  flit and valid      382.6     135.1      93.9      67.1  pass
+    compact-compact_lp  compact     compact_lp  credit              439.3     309.1     199.3     140.4  pass
+    compact-compact_lp  compact_lp  compact     flit and valid      479.8     142.3      94.6      65.1  pass
+    compact-compact_lp  compact_lp  compact     credit              506.7     256.2     169.1     121.4  pass
+    mixed rows: PASS, 8 of 8 links pass
+
+The same targets with a load of 300 fF planted on ``east_flit[0]`` of the
+ECO 2 copy failed the link with that copy west (setup -791.9 ps at SS) and
+passed the other order, as the faulty case expects. The mixed figures lie
+between or near those of the two levels' own pairs, since a copy's flit
+outputs drive the neighbour's input wire.
 
 2  After the run
 ================
