@@ -33,7 +33,7 @@ endef
 # ------------------------------------------------------------------------------
 # $(1) is the stage script in flow/, which also names the log.
 define run_layout
-BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_VTS="$(VTS)" FLOW_DONT_USE="$(DONT_USE)" \
+BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_RULE_SDC="$(SDC_RULES)" FLOW_VTS="$(VTS)" FLOW_DONT_USE="$(DONT_USE)" \
 	FLOW_MACRO_HOLD=$(MACRO_HOLD) FLOW_CTS_MAX_SLEW=$(CTS_MAX_SLEW) FLOW_CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
 	FLOW_OPT_CONFIG="$(OPT_CONFIG)" \
 	taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 \
@@ -50,7 +50,7 @@ endef
 
 # $(1) is a report script that reads a stage of $(BUILD), and $(2) its log.
 define run_report
-BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_VTS="$(VTS)" \
+BUILD_DIR=$(BUILD) FLOW_SDC=$(SDC_FUNC) FLOW_RULE_SDC="$(SDC_RULES)" FLOW_VTS="$(VTS)" \
 	taskset -c $(TOOL_CPUS) laypnr -no_splash -exit -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 endef
