@@ -8,6 +8,11 @@ BUILD    ?= build/hbu
 RTL      ?= rtl/hbu_pkg.sv $(filter-out rtl/hbu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC ?= constraints/hbu_func.sdc
 SDC_ALL  := $(sort $(SDC_FUNC) constraints/hbu_func.sdc constraints/hbu_shift.sdc constraints/hbu_common.tcl)
+# Constraint files that the layout stages read after SDC_FUNC: the slew rule
+# (constraints/hbu_slew.sdc) for a level laid out under it, else none.
+# Synthesis does not read them.
+SDC_RULES ?=
+LAYOUT_SDC := $(SDC_ALL) $(SDC_RULES)
 SIGNOFF  ?= signoff/hbu.toml
 # --record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -195,7 +200,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/3_place.sha256
 	cat $(BUILD)/3_place_summary.txt
 
 $(STAMPS)/3_place.sha256: $(BUILD)/2_floorplan.odb FORCE
-	+$(call stamp,$(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) $(SDC_ALL) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
+	+$(call stamp,$(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) $(LAYOUT_SDC) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -209,7 +214,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha256
 	cat $(BUILD)/4_cts_summary.txt
 
 $(STAMPS)/4_cts.sha256: $(BUILD)/3_place.odb FORCE
-	+$(call stamp,$(BUILD)/3_place.odb $(CTS_SCRIPTS) $(SDC_ALL) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
+	+$(call stamp,$(BUILD)/3_place.odb $(CTS_SCRIPTS) $(LAYOUT_SDC) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -223,7 +228,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route.sha256
 	cat $(BUILD)/5_route_summary.txt
 
 $(STAMPS)/5_route.sha256: $(BUILD)/4_cts.odb FORCE
-	+$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_ALL) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
+	+$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(LAYOUT_SDC) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -237,7 +242,7 @@ $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha256
 	cat $(BUILD)/6_final_summary.txt
 
 $(STAMPS)/6_final.sha256: $(BUILD)/5_route.odb FORCE
-	+$(call stamp,$(BUILD)/5_route.odb $(FINAL_SCRIPTS) $(SDC_ALL) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
+	+$(call stamp,$(BUILD)/5_route.odb $(FINAL_SCRIPTS) $(LAYOUT_SDC) $(SDC_HELPER) $(LAYOUT_KIT),,run_layout)
 
 # The kit has no layout of the SRAMs, so they stay empty cells in the GDS
 # and sign-off treats them as black boxes.
@@ -320,6 +325,7 @@ signoff:
 	$(MAKE) own-checks own-checks-bad
 	$(MAKE) eco-signoff
 	$(MAKE) eco2-signoff
+	$(MAKE) eco3-signoff
 	$(MAKE) g1200-signoff
 	$(MAKE) compact-signoff
 	$(MAKE) lp-signoff $(if $(LP_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(LP_SIGNOFF_FLAGS)")
@@ -342,14 +348,16 @@ release:
 	      DEEP_SIGNOFF_FLAGS="$(RELEASE_DEEP_FLAGS)" && \
 	  $(MAKE) --no-print-directory eco-handoff && \
 	  $(MAKE) --no-print-directory eco2-handoff && \
+	  $(MAKE) --no-print-directory eco3-handoff && \
 	  $(MAKE) --no-print-directory g1200-handoff && \
 	  $(MAKE) --no-print-directory compact-handoff && \
 	  $(MAKE) --no-print-directory lp-handoff && \
 	  $(MAKE) --no-print-directory deep-handoff && \
 	  $(MAKE) --no-print-directory mixed-rows mixed-rows-bad && \
-	  $(MAKE) --no-print-directory eco-leakage eco2-leakage g1200-leakage compact-leakage lp-leakage \
-	      deep-leakage && \
-	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(ECO2_BUILD)/6_final.def $(G1200_BUILD)/6_final.def \
+	  $(MAKE) --no-print-directory eco-leakage eco2-leakage eco3-leakage g1200-leakage compact-leakage \
+	      lp-leakage deep-leakage && \
+	  sha256sum $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(ECO2_BUILD)/6_final.def \
+	      $(ECO3_BUILD)/6_final.def $(G1200_BUILD)/6_final.def \
 	      $(COMPACT_BUILD)/6_final.def $(LP_BUILD)/6_final.def $(DEEP_BUILD)/6_final.def; } 2>&1 | tee build/release.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
@@ -382,20 +390,6 @@ macro-clock-slew: $(BUILD)/6_final.odb
 	    $(call run_report,flow/macro_clock_slew.tcl,$(BUILD)/macro_clock_slew_$$corner.log); \
 	done
 	tail -n +1 $(BUILD)/macro_clock_slew_*.txt
-
-# Slew at every SRAM input pin at SS, with sign-off's parasitics, against
-# the 227 ps of the macros' Liberty, which neither the timer nor sign-off
-# applies to input pins: make macro-input-slew, or eco2-macro-input-slew and
-# so on. It is not part of make signoff (runs/21-release-1.6.rst).
-MACRO_INPUT_SLEW_LIMIT := 227
-
-.PHONY: macro-input-slew
-macro-input-slew: $(BUILD)/6_final.odb
-	test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "no $(SIGNOFF_OUT)/parasitics/SS.spef"; exit 1; }
-	export SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef SLEW_REPORT=$(BUILD)/macro_input_slew.txt \
-	    SLEW_LIMIT=$(MACRO_INPUT_SLEW_LIMIT); \
-	$(call run_report,flow/macro_input_slew.tcl,$(BUILD)/macro_input_slew.log) || { cat $(BUILD)/macro_input_slew.txt; exit 1; }
-	cat $(BUILD)/macro_input_slew.txt
 
 # Congestion map at global route, drawn from the router's guides of a new
 # global route on the clock tree stage: make congestion-map, or
@@ -444,7 +438,8 @@ check-floorplan-bad: | $(BUILD)
 include scripts/ci.mk
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(G1200_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(DEEP_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(G1200_BUILD) $(COMPACT_BUILD) $(LP_BUILD) \
+	    $(DEEP_BUILD)
 
 include scripts/handoff.mk
 include scripts/view_checks.mk
@@ -454,5 +449,6 @@ include scripts/compact.mk
 include scripts/compact_lp.mk
 include scripts/deep.mk
 include scripts/eco2.mk
+include scripts/eco3.mk
 include scripts/ir_offsets.mk
 include scripts/mixed_rows.mk

@@ -13,6 +13,12 @@ set func_sdc constraints/hbu_func.sdc
 if {[info exists ::env(FLOW_SDC)]} {
     set func_sdc $::env(FLOW_SDC)
 }
+# A level laid out under the slew rule names its file in FLOW_RULE_SDC, which
+# is read after the functional constraints (constraints/hbu_slew.sdc).
+set rule_sdc {}
+if {[info exists ::env(FLOW_RULE_SDC)]} {
+    set rule_sdc $::env(FLOW_RULE_SDC)
+}
 set vts {LVT RVT}
 if {[info exists ::env(FLOW_VTS)]} {
     set vts $::env(FLOW_VTS)
@@ -105,13 +111,21 @@ proc read_constraints {file} {
         rename ::$query ::plain_$query
         proc ::$query {args} [string map [list QUERY $query] {
             set found [::plain_QUERY {*}$args]
-            if {![llength $found]} {
+            # current_design asks with -quiet, which may find nothing.
+            if {![llength $found] && "-quiet" ni $args} {
                 error "constraints: QUERY $args matches nothing"
             }
             return $found
         }]
     }
-    set failed [catch {read_sdc $file} message]
+    set failed [catch {
+        read_sdc $file
+        if {$file eq $::func_sdc} {
+            foreach rule $::rule_sdc {
+                read_sdc $rule
+            }
+        }
+    } message]
     foreach query $queries {
         rename ::$query {}
         rename ::plain_$query ::$query

@@ -43,7 +43,13 @@ DEEP_BUMP_FLAGS    := --level hbu_deep --copy 9 --row 2 --worst
 # Tree, repair, synthesis and equivalence settings of the low-power derivative
 DEEP_PORT_DUMP := $(DEEP_BUILD)/workload_ports.vcd
 
+# Release 1.7 lays the derivative out again under the slew rule of every pin,
+# SRAM inputs included (constraints/hbu_slew.sdc), which its layout stages read
+# after the functional constraints; its synthesis is that of release 1.5.
+DEEP_SDC_RULES := constraints/hbu_slew.sdc
+
 DEEP_MAKE = $(MAKE) --no-print-directory BUILD=$(DEEP_BUILD) RTL="$(DEEP_RTL)" MACROS="$(DEEP_MACROS)" \
+            SDC_RULES=$(DEEP_SDC_RULES) \
             ARRANGEMENT=$(DEEP_ARRANGEMENT) END_SETBACK=$(DEEP_END_SETBACK) \
             MACRO_HOLD=$(COMPACT_MACRO_HOLD) MACRO_HOLD_CHECK=1 CTS_MAX_SLEW=$(LP_CTS_MAX_SLEW) \
             CTS_MAX_SKEW=$(LP_CTS_MAX_SKEW) OPT_CONFIG="$(LP_OPT_CONFIG)" EQUIV_THREADS=$(LP_EQUIV_THREADS) \

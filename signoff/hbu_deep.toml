@@ -29,13 +29,16 @@ reason = "the derivative drops into the slot of release 1.0, so abutted copies o
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
+# Since release 1.7 the derivative is laid out under the slew rule of every
+# pin, SRAM inputs included, and both modes read it, so that the electrical
+# check holds the SRAM inputs to 227 ps as well.
 [[mode]]
 name = "func"
-sdc  = ["constraints/hbu_func.sdc"]
+sdc  = ["constraints/hbu_func.sdc", "constraints/hbu_slew.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/hbu_shift.sdc"]
+sdc  = ["constraints/hbu_shift.sdc", "constraints/hbu_slew.sdc"]
 
 # -----------------------------------------------------------------------------
 # Memories
