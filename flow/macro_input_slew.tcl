@@ -5,6 +5,13 @@
 # The macros' Liberty states their slew limit as default_max_transition,
 # which the timer applies to output pins alone, so their inputs are read
 # here against it. The parasitics are sign-off's of the SS corner.
+#
+# A level under the slew rule (constraints/hbu_slew.sdc) names its files in
+# SLEW_RULE_SDC and sets SLEW_RULE_REQUIRED. The rule is then read back from
+# the timer: a limit under 1 ps is a rule written in nanoseconds in
+# constraints that are in picoseconds (design review, DR-27), a limit over
+# SLEW_LIMIT is looser than the macros' range, and every pin of the design
+# must keep to it.
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/macros.tcl
 set lib_dir  $platform/lib/NLDM
@@ -12,6 +19,11 @@ set build    $::env(BUILD_DIR)
 set spef     $::env(SLEW_SPEF)
 set report   $::env(SLEW_REPORT)
 set limit    $::env(SLEW_LIMIT)
+set rules    [expr {[info exists ::env(SLEW_RULE_SDC)] ? $::env(SLEW_RULE_SDC) : {}}]
+set required [expr {[info exists ::env(SLEW_RULE_REQUIRED)] && $::env(SLEW_RULE_REQUIRED) eq "1"}]
+if {$required && ![llength $rules]} {
+    error "macro_input_slew: the level is under the slew rule, but SLEW_RULE_SDC names no file"
+}
 
 foreach vt $::env(FLOW_VTS) {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
@@ -27,9 +39,34 @@ foreach macro $macros {
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+foreach rule $rules {
+    read_sdc $rule
+}
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 read_spef $spef
+
+# ------------------------------------------------------------------------------
+# Slew rule read back
+# ------------------------------------------------------------------------------
+# The timer's limit on the most critical pin, in the constraints' unit (ps)
+set faults {}
+if {[llength $rules]} {
+    set rule_limit [format %.3f [sta::max_slew_check_limit]]
+    set rule_over  [sta::max_slew_violation_count]
+    set rule_line [format "slew rule of %s read back as %.3f ps; %d pins of the design over it" \
+                       [join $rules {, }] $rule_limit $rule_over]
+    if {$rule_limit < 1.0} {
+        lappend faults "slew rule read back as $rule_limit ps, under 1 ps: a limit in nanoseconds"
+    } elseif {$rule_limit > $limit} {
+        lappend faults "slew rule read back as $rule_limit ps, over the $limit ps of the macros' range"
+    }
+    if {$rule_over} {
+        lappend faults "$rule_over pins over the slew rule of $rule_limit ps"
+    }
+} else {
+    set rule_line "no slew rule read (the level is laid out without it)"
+}
 
 # ------------------------------------------------------------------------------
 # SRAM input pins
@@ -63,7 +100,14 @@ foreach row [lsort -real -decreasing -index 0 $rows] {
     }
 }
 puts $out [format "%d of %d SRAM input pins over %.1f ps at SS" $over [llength $rows] $limit]
+puts $out $rule_line
+foreach fault $faults {
+    puts $out "FAIL  $fault"
+}
 close $out
 if {$over} {
-    error "macro_input_slew: $over SRAM input pins over $limit ps at SS, see $report"
+    lappend faults "$over SRAM input pins over $limit ps at SS"
+}
+if {[llength $faults]} {
+    error "macro_input_slew: [join $faults {; }], see $report"
 }

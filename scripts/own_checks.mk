@@ -20,9 +20,18 @@ FF_TIMING_LIBS = $(subst _SS_,_FF_,$(TIMING_LIBS))
 include tools/own_checks.mk
 
 # A level that holds the macro pins to the hold bar sets MACRO_HOLD_CHECK=1.
+# Every level holds its SRAM inputs to the macros' slew range.
 MACRO_HOLD_CHECK ?=
 OWN_CHECKS := check-scan-shift check-reset-x check-accumulate-loop check-vt-share \
-              $(if $(MACRO_HOLD_CHECK),check-macro-hold)
+              $(if $(MACRO_HOLD_CHECK),check-macro-hold) check-macro-input-slew
+
+# The level's name, as sign-off's configuration names it
+OWN_LEVEL ?= $(notdir $(SIGNOFF_OUT))
+
+# A check that fails on a level stands in tb/pending as a row of the
+# project's own, keyed LEVEL/CHECK with its figure; own-checks then counts it
+# as a listed miss. A listed check that passes fails, since its row must go.
+OWN_PENDING := tb/pending
 
 .PHONY: worst-paths own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
         check-macro-hold check-macro-hold-bad
@@ -32,13 +41,17 @@ $(OWN):
 
 # Every check runs, also after a failure, so one run shows all that fails.
 own-checks:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    row=$$(grep -E "^$(OWN_LEVEL)/$$check[[:space:]]" $(OWN_PENDING) || true); \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        if [ -n "$$row" ]; then echo "listed in $(OWN_PENDING), but passes: $$row"; failed=$$((failed + 1)); \
+	        else passed=$$((passed + 1)); fi; \
+	    elif [ -n "$$row" ]; then echo "listed miss: $$row"; listed=$$((listed + 1)); \
 	    else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "own checks of $(OWN_LEVEL): $$passed passed, $$listed listed misses, $$failed failed"; \
 	test $$failed -eq 0
 
 # Each check must fail on its faulty input, with every line that the case's
@@ -158,6 +171,53 @@ check-macro-hold-bad: | $(OWN)
 	@$(call expect_failure,$(HOLD_CHECK) --netlist $(OWN)/macro_hold_bad/inputs/netlist.v --spef $(FINAL_SPEF) \
 	    --sdc $(OWN)/macro_hold_bad/inputs/$(notdir $(SDC_FUNC)) --out $(OWN)/macro_hold_bad/run \
 	    --report $(OWN)/macro_hold_bad.txt,$(OWN)/macro_hold_bad.txt,tests/cases/macro_hold_bad/expected.txt)
+
+# ------------------------------------------------------------------------------
+# SRAM input slew
+# ------------------------------------------------------------------------------
+# Slew at every SRAM input pin at SS on sign-off's extraction, against the
+# 227 ps to which the macros' tables are characterized, which neither the
+# timer nor sign-off applies to input pins. The levels laid out or changed
+# under the slew rule read it as sign-off's configuration does, in both
+# modes, and the check reads the rule back.
+MACRO_INPUT_SLEW_LIMIT := 227
+SLEW_RULE_LEVELS := hbu_eco3 hbu_deep
+SLEW_RULE_FILE   := constraints/hbu_slew.sdc
+SLEW_RULE_REQUIRED = $(if $(filter $(OWN_LEVEL),$(SLEW_RULE_LEVELS)),1)
+SLEW_RULE_SDC      = $(if $(SLEW_RULE_REQUIRED),$(SLEW_RULE_FILE))
+SLEW_BAD      := tests/cases/macro_input_slew_bad
+SLEW_RULE_BAD := tests/cases/slew_rule_bad
+# $(1) parasitics, $(2) rule files, $(3) report
+define macro_input_slew
+export SLEW_SPEF=$(1) SLEW_RULE_SDC="$(2)" SLEW_RULE_REQUIRED=$(SLEW_RULE_REQUIRED) SLEW_REPORT=$(3) \
+    SLEW_LIMIT=$(MACRO_INPUT_SLEW_LIMIT); \
+( $(call run_report,flow/macro_input_slew.tcl,$(basename $(3)).log) ); status=$$?; \
+cat $(3) 2> /dev/null; test $$status -eq 0
+endef
+
+.PHONY: check-macro-input-slew check-macro-input-slew-bad macro-input-slew
+macro-input-slew: check-macro-input-slew
+
+check-macro-input-slew: | $(OWN)
+	test -f $(SIGNOFF_SPEF) || { echo "no $(SIGNOFF_SPEF)"; exit 1; }
+	$(if $(SLEW_RULE_REQUIRED),test $$(grep -c '"$(SLEW_RULE_FILE)"' $(SIGNOFF)) -eq 2 || \
+	    { echo "$(SIGNOFF) does not read $(SLEW_RULE_FILE) in both modes"; exit 1; })
+	$(call macro_input_slew,$(SIGNOFF_SPEF),$(SLEW_RULE_SDC),$(OWN)/macro_input_slew.txt)
+
+# Two faulty inputs: 300 fF planted at one SRAM input in sign-off's SS
+# parasitics, and the rule written in nanoseconds, which must be read back
+# under 1 ps.
+check-macro-input-slew-bad: | $(OWN)
+	test -f $(SIGNOFF_SPEF) || { echo "no $(SIGNOFF_SPEF)"; exit 1; }
+	mkdir -p $(OWN)/macro_input_slew_bad
+	python3 $(SLEW_BAD)/plant_load.py $(SIGNOFF_SPEF) $(OWN)/macro_input_slew_bad/SS.spef \
+	    --pin 'u_pos1.u_macro/wd_in[5]' --load-ff 300
+	@$(call expect_failure,( $(call macro_input_slew,$(OWN)/macro_input_slew_bad/SS.spef,$(SLEW_RULE_SDC),$\
+	    $(OWN)/macro_input_slew_bad/load.txt) ) > /dev/null,$(OWN)/macro_input_slew_bad/load.txt,$\
+	    $(SLEW_BAD)/expected.txt)
+	@$(call expect_failure,( $(call macro_input_slew,$(SIGNOFF_SPEF),$(SLEW_RULE_BAD)/hbu_slew.sdc,$\
+	    $(OWN)/macro_input_slew_bad/rule.txt) ) > /dev/null,$(OWN)/macro_input_slew_bad/rule.txt,$\
+	    $(SLEW_RULE_BAD)/expected.txt)
 
 # ------------------------------------------------------------------------------
 # Worst endpoints for the run record
