@@ -11,9 +11,10 @@
 CI_LANES := hbu bench g1200 compact lp deep
 
 # ECO 2 builds the layout of 1.0 to the end and ECO 1 into build/eco1, so it
-# comes after every other step of 1.0 and ECO 1.
+# comes after every other step of 1.0 and ECO 1, and ECO 3 after ECO 2.
 CI_LANE_hbu     := eco-signoff-bench place equivalence early check-floorplan check-floorplan-bad \
-                   check-power-sources eco2-signoff-function eco2 eco2-bad
+                   check-power-sources eco2-signoff-function eco2 eco2-bad eco3-signoff-function eco3 \
+                   eco3-bad
 CI_LANE_bench   := signoff-bench
 CI_LANE_g1200   := g1200-signoff-function g1200-early g1200-equivalence g1200-check-floorplan \
                    g1200-check-power-sources
@@ -36,6 +37,8 @@ CI_SECONDS_equivalence         := 40
 CI_SECONDS_early               := 280
 CI_SECONDS_eco2                := 290
 CI_SECONDS_eco2-bad            := 60
+CI_SECONDS_eco3                := 40
+CI_SECONDS_eco3-bad            := 60
 CI_SECONDS_g1200-early         := 380
 CI_SECONDS_g1200-equivalence   := 40
 CI_SECONDS_compact-early       := 330

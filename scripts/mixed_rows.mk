@@ -5,7 +5,7 @@
 MIXED_BUILD := build/mixed-rows
 MIXED_BAD   := tests/cases/mixed_rows_bad
 
-MIXED_ECO2_VIEWS       ?= build/views-eco2
+MIXED_ECO3_VIEWS       ?= build/views-eco3
 MIXED_DEEP_VIEWS       ?= build/views-deep
 MIXED_COMPACT_VIEWS    ?= build/views-compact
 MIXED_COMPACT_LP_VIEWS ?= build/views-compact-lp
@@ -14,18 +14,20 @@ MIXED_CORNERS := ss tt ff
 MIXED_MACROS  := fakeram7_256x32 fakeram7_256x34 fakeram_256x64 fakeram_256x128
 
 # Each order is pair:west level:west views:east level:east views.
-MIXED_ORDERS = eco2-deep:eco2:$(MIXED_ECO2_VIEWS):deep:$(MIXED_DEEP_VIEWS) \
-               eco2-deep:deep:$(MIXED_DEEP_VIEWS):eco2:$(MIXED_ECO2_VIEWS) \
+# Since release 1.7 a slot of release 1.0 or 1.1 takes ECO 3, timed beside
+# the deep-list derivative as laid out again under the slew rule.
+MIXED_ORDERS = eco3-deep:eco3:$(MIXED_ECO3_VIEWS):deep:$(MIXED_DEEP_VIEWS) \
+               eco3-deep:deep:$(MIXED_DEEP_VIEWS):eco3:$(MIXED_ECO3_VIEWS) \
                compact-compact_lp:compact:$(MIXED_COMPACT_VIEWS):compact_lp:$(MIXED_COMPACT_LP_VIEWS) \
                compact-compact_lp:compact_lp:$(MIXED_COMPACT_LP_VIEWS):compact:$(MIXED_COMPACT_VIEWS)
 
-# The faulty case loads the east flit output of the ECO 2 copy with 300 fF,
+# The faulty case loads the east flit output of the ECO 3 copy with 300 fF,
 # which slows that link by nearly 600 ps at SS when the copy is west.
-MIXED_BAD_VIEWS  := $(MIXED_BUILD)/bad/views-eco2
+MIXED_BAD_VIEWS  := $(MIXED_BUILD)/bad/views-eco3
 MIXED_BAD_PORT   := east_flit[0]
 MIXED_BAD_LOAD   := 300
-MIXED_BAD_ORDERS = eco2-deep:eco2:$(MIXED_BAD_VIEWS):deep:$(MIXED_DEEP_VIEWS) \
-                   eco2-deep:deep:$(MIXED_DEEP_VIEWS):eco2:$(MIXED_BAD_VIEWS)
+MIXED_BAD_ORDERS = eco3-deep:eco3:$(MIXED_BAD_VIEWS):deep:$(MIXED_DEEP_VIEWS) \
+                   eco3-deep:deep:$(MIXED_DEEP_VIEWS):eco3:$(MIXED_BAD_VIEWS)
 
 .PHONY: mixed-rows mixed-rows-bad
 
@@ -103,13 +105,13 @@ mixed-rows:
 	$(call run_mixed_rows,$(MIXED_ORDERS))
 	@$(call mixed_rows_table,$(MIXED_BUILD),$(MIXED_ORDERS))
 
-# The ECO 2 copy of the faulty case takes its netlist from its views and
+# The ECO 3 copy of the faulty case takes its netlist from its views and
 # the planted parasitics from the build folder.
 mixed-rows-bad: VIEWS = $(MIXED_BUILD)/bad
 mixed-rows-bad:
 	mkdir -p $(MIXED_BAD_VIEWS)
-	ln -sf $(abspath $(MIXED_ECO2_VIEWS))/hbu.v $(MIXED_BAD_VIEWS)/hbu.v
-	python3 $(MIXED_BAD)/plant_load.py $(MIXED_ECO2_VIEWS)/hbu.spef $(MIXED_BAD_VIEWS)/hbu.spef \
+	ln -sf $(abspath $(MIXED_ECO3_VIEWS))/hbu.v $(MIXED_BAD_VIEWS)/hbu.v
+	python3 $(MIXED_BAD)/plant_load.py $(MIXED_ECO3_VIEWS)/hbu.spef $(MIXED_BAD_VIEWS)/hbu.spef \
 	    --port '$(MIXED_BAD_PORT)' --load-ff $(MIXED_BAD_LOAD)
 	$(call run_mixed_rows,$(MIXED_BAD_ORDERS))
 	@$(call expect_failure,( $(call mixed_rows_table,$(MIXED_BUILD)/bad,$(MIXED_BAD_ORDERS)) ),$\
