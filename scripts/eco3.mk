@@ -85,7 +85,7 @@ ECO3_BAD := tests/cases/eco3_bad
 eco3-bad: $(ECO2_BUILD)/6_final.odb
 	@caught=0; missed=0; \
 	while IFS='|' read -r name forms anchors bar expected; do \
-	    name=$$(echo $$name); \
+	    name=$$(echo $$name); bar=$$(echo $$bar); \
 	    case "$$name" in ''|'#'*) continue;; esac; \
 	    folder=$(ECO3_BUILD)-bad/$$name; rm -rf $$folder && mkdir -p $$folder; \
 	    if ( ECO3_PINS="$(ECO3_PINS)" ECO3_FORMS="$$forms" ECO3_ANCHORS="$$anchors" ECO3_SLEW_BAR=$$bar \
