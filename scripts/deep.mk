@@ -143,6 +143,18 @@ deep-handoff: $(DEEP_BUILD)/design.json
 	    $(G1200_REFERENCE)/hbu.lef
 	+$(DEEP_MAKE) $(DEEP_KEEP) VIEWS=$(DEEP_VIEWS) VIEW_CHECKS=$(DEEP_VIEWS)/checks \
 	    REFERENCE_LEF=$(G1200_REFERENCE)/hbu.lef handoff check-views check-views-bad
+	$(MAKE) --no-print-directory deep-abstract deep-abstract-bad
+
+# Since release 1.7 the abstract must equal release 1.0's byte for byte, as
+# the relayout keeps the outline, pins and blockages.
+.PHONY: deep-abstract deep-abstract-bad
+deep-abstract:
+	cmp $(DEEP_VIEWS)/hbu.lef $(G1200_REFERENCE)/hbu.lef
+	@echo "abstract equal to release 1.0's: $$(sha256sum < $(DEEP_VIEWS)/hbu.lef | cut -c1-16)"
+
+deep-abstract-bad:
+	! cmp -s $(BAD_VIEWS)/reference/hbu.lef $(G1200_REFERENCE)/hbu.lef
+	@echo "faulty abstract caught: $(BAD_VIEWS)/reference/hbu.lef differs from release 1.0's"
 
 # ------------------------------------------------------------------------------
 # Sign-off
