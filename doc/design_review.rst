@@ -690,8 +690,80 @@ checks of the ECO (``runs/20-eco2.rst``, ``runs/21-release-1.6.rst``). The findi
        at SS on sign-off's extraction in release 1.1 and ECO 2 (release 1.0
        alike). ECO 2 did not touch that net.
      - minor
-     - None in this release: the macros' views are typical-only stand-ins
-       whose setup and hold do not depend on slew. The net is listed for a
-       later change, together with any such pin of the other levels.
+     - None in release 1.6: the macros' views are typical-only stand-ins
+       whose setup and hold do not depend on slew. Closed in release 1.7 by
+       ECO 3 and the deep-list relayout (Section 9).
      - ``make macro-input-slew`` for each level (not part of ``make
-       signoff``), listed in the README and in the run record of release 1.6
+       signoff`` in release 1.6), listed in the README and in the run record
+       of release 1.6; from release 1.7 the own check
+       ``check-macro-input-slew`` of every level
+
+9  SRAM input slew: ECO 3 and the deep-list relayout
+====================================================
+
+The review of the plan of release 1.7 found the serious fault of row DR-27.
+Row H-4 of Section 8 is closed by this release. Rows H-5 to H-7 were found
+by the project in the attempts and checks of release 1.7
+(``runs/22-eco3.rst``). The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-27
+     - The rule was planned as ``set_max_transition 0.227 [current_design]``,
+       in constraints whose unit is the picosecond (the period is 941), so
+       it holds every pin to 0.227 ps: on release 1.0's layout 193,799 pins
+       fail it, sign-off's electrical check could never pass on ``hbu_eco3``
+       or ``hbu_deep``, and the deep-list flow's repair would buffer every
+       net. Sign-off's early constraint check rejects only limits looser than
+       the specification's, so CI would not see it.
+     - serious
+     - The rule is 227, in the constraints' unit, in
+       ``constraints/hbu_slew.sdc``. The SRAM input slew check reads the rule
+       back from the timer on the levels under it and fails under 1 ps; its
+       faulty case is the rule written as 0.227
+       (``tests/cases/slew_rule_bad``), which reads back as 0.227 ps with
+       193,819 pins of ECO 2's layout over it.
+     - sign-off's electrical check on ``hbu_eco3`` and ``hbu_deep`` (limit
+       read as 0.227 ns), and ``check-macro-input-slew`` with its faulty case,
+       in ``make signoff`` on every level
+   * - H-5
+     - The check that the rule would be applied to the kept levels as well
+       was judged: on release 1.0's placement 99 pins are over 227 ps, so a
+       rule in ``constraints/hbu_func.sdc`` or ``constraints/hbu_common.tcl``
+       would make the flows of ``hbu``, ``hbu_1200``, ``hbu_compact`` and
+       ``hbu_compact_lp`` repair them and change every kept layout.
+     - minor
+     - The rule stands in a file of its own, named by ``SDC_RULES`` for the
+       deep-list flow and by the configurations of ``hbu_eco3`` and
+       ``hbu_deep`` alone. The layout stages hash it in their stamps when a
+       level names it; synthesis does not read it.
+     - the release run's final DEF checksums of the kept levels, equal to
+       those of their releases
+   * - H-6
+     - The flow's query guard, which stops a stage on a constraint query
+       that finds nothing, stopped the deep-list placement on the rule: the
+       timer's ``current_design`` asks ``get_clocks -quiet`` with the design's
+       name and finds nothing.
+     - minor
+     - The guard lets a query with ``-quiet`` find nothing; every other query
+       still stops the stage. The kept levels' constraints use no ``-quiet``,
+       and their layouts rebuilt with the changed script are unchanged.
+     - the release run's final DEF checksums of the kept levels
+   * - H-7
+     - The deep-list layout under the rule took another course through the
+       flow's repair: the placement repair found 19 slew violations in place
+       of 6 and 714 setup endpoints in place of 4,121, and the final layout
+       has 54,967 cells in place of 53,243. Cell power rose from 11.12 to
+       11.28 mW at TT on the workload, against the limit of 11.5 mW.
+     - minor
+     - Taken as it is: every limit of the level holds, with 0.22 mW left on
+       the cells and 0.34 mW on the total. The rise is listed in the README
+       and the run record.
+     - sign-off's goals on the workload in the release run

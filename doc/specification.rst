@@ -1964,3 +1964,89 @@ and the filler cells stay in place, so no fill is removed or restored.
 Sign-off of the level compares the layout with release 1.1's final DEF and
 keeps the ports, pins, pin order, outline, placement, base layers and clock
 tree with nothing excepted.
+
+23  SRAM input slew: ECO 3 and the deep-list relayout
+=====================================================
+
+Release 1.7 brings the slew at every SRAM input pin, at SS on sign-off's
+extraction, to 227 ps or less on every level that a slot takes. The setup
+and hold tables of every SRAM input are characterized for an input
+transition of 9 to 227 ps, and the macros' Liberty states 227 ps as its
+``default_max_transition``. The timer applies that default to output pins
+alone and the constraints of release 1.0 set no limit, so neither the flow's
+repair nor sign-off's electrical check held the SRAM inputs to it. In
+releases 1.0, 1.1 and ECO 2, ``we_in`` of the three position copies reached
+255.5 to 255.8 ps, and in release 1.5 three topology bank inputs of the
+deep-list derivative up to 240.7 ps. A real macro's setup and hold grow with
+the input slew, so a figure taken beyond the range is no sign-off figure.
+
+23.1  The rule
+--------------
+
+Every pin of a level under the rule, SRAM inputs included, has a slew of at
+most 227 ps. The constraints are in picoseconds, the time unit of the first
+Liberty file read, so the rule is ``set_max_transition 227
+[current_design]``, in ``constraints/hbu_slew.sdc``; written as 0.227 it holds
+every pin to 0.227 ps. Two levels read it: ECO 3 (``hbu_eco3``) in sign-off's
+``func`` and ``shift`` modes, and the deep-list derivative (``hbu_deep``) there
+and in its layout stages, which read it after the functional constraints
+(``SDC_RULES``); its synthesis does not read it. The files that every level's
+flow reads, ``constraints/hbu_func.sdc`` and ``constraints/hbu_common.tcl``,
+leave it out, since release 1.0's placement has 99 pins over 227 ps and the
+layouts that are kept would change.
+
+The project's SRAM input slew check (``check-macro-input-slew``) is one of the
+own checks of every level. It times every SRAM input at SS on sign-off's
+extraction against 227 ps. On ``hbu_eco3`` and ``hbu_deep`` it also requires
+the rule in both modes of the level's configuration, reads it back from the
+timer, and fails on a limit under 1 ps or over 227 ps and on any pin of the
+design over it. Its faulty inputs are 300 fF planted at one SRAM input in
+the parasitics, and the rule written as 0.227. On ``hbu``, ``hbu_eco1`` and
+``hbu_eco2`` it fails on the three ``we_in`` pins; those three levels are kept
+as released and stay open on it, each with a row of the project's own in
+``tb/pending`` (key ``LEVEL/check-macro-input-slew``, with its figure), which
+the own checks count as a listed miss.
+
+23.2  ECO 3
+-----------
+
+ECO 3 (level ``hbu_eco3``, release 1.7) is ECO 2 with the write enable of the
+three position copies rebuffered from spare cells, in metal and vias alone.
+Its function, RTL, testbench, model, design description, outline, pins and
+abstract are those of release 1.1, and every limit is that of ``hbu_eco2``,
+with no cell added, removed, moved or resized. The layout is
+``build/eco3``, made by ``eco/eco3.tcl`` from the routed database of ECO 2,
+which ``make`` rebuilds from the sources.
+
+One ``AND3x1`` (``_049313_`` at 84.08, 139.05 um, in the channel between
+``u_pos1`` and ``u_pos2`` at the north edge) drives the three ``we_in`` pins
+and nothing else, with 340.6 ps at its own output on sign-off's extraction.
+The ``we_in`` pins of ``u_pos1`` and ``u_pos2`` face that channel; that of
+``u_pos0`` lies at 42.89, 138.92 um, 41.5 um west. Each pin moves behind a
+stage of its own; the forms are those of ECO 2 (Section 22.2):
+
+===========  ===================  ===============  =================  ===================================
+Copy         Stage                Cells            Centre (um)        Place
+===========  ===================  ===============  =================  ===================================
+``u_pos0``   INVx2 pair           ``spare_58_2``,  83.65, 131.35;     beside the driver, so that the
+                                  ``spare_58_1``   83.43, 131.35      stage carries the 41.5 um wire
+``u_pos1``   AO22x1, A1 A2 joined ``spare_57_7``   81.03, 131.35      beside the pin
+``u_pos2``   AO22x1, A1 A2 joined ``spare_58_7``   85.51, 131.35      beside the pin
+===========  ===================  ===============  =================  ===================================
+
+The driver then sees four stage inputs on a net of a few microns in place of
+the three macro pins and their wire. Free cells may come from any group; a
+cell that ECO 1 or ECO 2 used stays as it is. The stage checks every touched
+pin at SS on the flow's extraction against a bar of 227 ps less the largest
+excess of sign-off's slew over the flow's at the touched pins, never above
+227 ps; on the touched pins the flow reads 0.6 to 5.4 ps more than sign-off,
+so the bar is 227 ps. It stops on OAI21 or an inverting form, on a bar over
+227 ps and on a touched pin over the bar.
+
+23.3  Deep-list derivative
+--------------------------
+
+``hbu_deep`` is laid out again from its own sources, with its synthesis of
+release 1.5 and its floorplan, and its layout stages read the rule. Its
+locked limits, outline, pins and every other target of Section 21 stay as
+they are, and are met again on the new layout.
