@@ -131,3 +131,21 @@ hbu_eco2,sustained_ratio,1
 hbu_eco2,synth_cells,43806
 hbu_eco2,timed_endpoints,40354
 hbu_eco2,wire_length_um,296609
+hbu_eco3,bench_interval,2
+hbu_eco3,bench_list_cycles,1075
+hbu_eco3,bench_pass_cycles,3
+hbu_eco3,bench_short_list_cycles,563
+hbu_eco3,cell_area_um2,8080.25
+hbu_eco3,core_area_um2,29077.2
+hbu_eco3,die_area_um2,29872.3
+hbu_eco3,excepted_endpoints,0
+hbu_eco3,exceptions,2
+hbu_eco3,hold_slack_ns,0.006788
+hbu_eco3,list_intervals,537.5
+hbu_eco3,period_ns,0.941
+hbu_eco3,power_mw,56.1693
+hbu_eco3,setup_slack_ns,0.020116
+hbu_eco3,sustained_ratio,1
+hbu_eco3,synth_cells,43806
+hbu_eco3,timed_endpoints,40354
+hbu_eco3,wire_length_um,296648
