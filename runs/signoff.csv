@@ -78,23 +78,23 @@ hbu_deep,bench_interval,2
 hbu_deep,bench_list_cycles,1075
 hbu_deep,bench_pass_cycles,3
 hbu_deep,bench_short_list_cycles,563
-hbu_deep,cell_area_um2,8211.08
-hbu_deep,cell_power_mw,11.1229
+hbu_deep,cell_area_um2,8349.59
+hbu_deep,cell_power_mw,11.2764
 hbu_deep,core_area_um2,29077.2
 hbu_deep,deep_list_intervals,2073.5
 hbu_deep,deep_sustained_ratio,1
 hbu_deep,die_area_um2,29872.3
 hbu_deep,excepted_endpoints,0
 hbu_deep,exceptions,2
-hbu_deep,hold_slack_ns,0.008538
+hbu_deep,hold_slack_ns,0.009084
 hbu_deep,list_intervals,537.5
 hbu_deep,period_ns,0.941
-hbu_deep,power_mw,45.5105
-hbu_deep,setup_slack_ns,0.033555
+hbu_deep,power_mw,45.6614
+hbu_deep,setup_slack_ns,0.034375
 hbu_deep,sustained_ratio,1
 hbu_deep,synth_cells,45209
 hbu_deep,timed_endpoints,40848
-hbu_deep,wire_length_um,318179
+hbu_deep,wire_length_um,315271
 hbu_eco1,bench_interval,2
 hbu_eco1,bench_list_cycles,1075
 hbu_eco1,bench_pass_cycles,3
