@@ -35,10 +35,12 @@ DEEP_FLOORPLAN_CHECK := --utilization-max 66 --stacked $(DEEP_STACKED) --macro-o
                         --link-clearance 10
 
 # Feed points of the IR analysis: the offset of the chip's bump array with
-# the highest drop of all that the copies see (copy 9 of row 2, 0.883% on VSS
-# of 48 offsets, doc/integration.rst, Section 13)
+# the highest drop of all that the copies see. On the layout of release 1.7
+# that is copy 4 of row 3, 1.047% on VDD of 48 offsets (make ir-offsets
+# IR_LEVEL=hbu_deep, doc/integration.rst, Section 15.4); on that of release
+# 1.5 it was copy 9 of row 2 (Section 13.4).
 DEEP_POWER_SOURCES := signoff/hbu_deep.power.toml
-DEEP_BUMP_FLAGS    := --level hbu_deep --copy 9 --row 2 --worst
+DEEP_BUMP_FLAGS    := --level hbu_deep --copy 4 --row 3 --worst
 
 # Tree, repair, synthesis and equivalence settings of the low-power derivative
 DEEP_PORT_DUMP := $(DEEP_BUILD)/workload_ports.vcd
