@@ -988,7 +988,11 @@ outline, ports, pins and pin positions of release 1.0, so a copy drops into
 any slot of a row of release 1.0 copies, and Sections 4 to 6 hold for it as
 they stand. The figures of this section are sign-off's and the view checks'
 from the release run of release 1.5 (``runs/19-release-1.5.rst``), and the
-drop at the bump offsets is from run 18 on the same final DEF.
+drop at the bump offsets is from run 18 on the same final DEF. Release 1.7
+lays the derivative out again under the slew rule in the same outline, pins
+and abstract; its programming (Sections 13.1 and 13.2) is unchanged, and
+Section 15.4 gives the figures of the new layout that replace those of
+Sections 13.3 to 13.5.
 
 13.1  Programming the deep list
 -------------------------------
@@ -1306,3 +1310,217 @@ its checksum changes from build to build.
 
 The layout behind them is ``build/eco2/6_final.def``, SHA-256
 ``a0c0aa09a484b8db251b9830df25e6b80528c7d39237fa6d05bbb26950b245aa``.
+
+15  SRAM input slew: ECO 3 and the deep-list relayout
+=====================================================
+
+Release 1.7 holds the slew at every SRAM input to 227 ps at SS, the end of
+the range over which the macros' setup and hold tables are characterized, on
+every level that a slot takes (*HBU specification*, Section 23). ECO 3
+(level ``hbu_eco3``) is ECO 2 with the write enable of the three position
+copies rebuffered on spare cells, in metal and vias alone. Its function,
+ports, pins, outline, clock tree, constraints and budgets are those of
+release 1.1, so Sections 2 to 6 hold for it as they stand, and its abstract
+equals release 1.1's byte for byte: a copy drops into any slot of release
+1.0 or 1.1, and a slot of release 1.0 or 1.1 now takes ``hbu_eco3``. The
+deep-list derivative (``hbu_deep``) is laid out again under the rule, in the
+same outline, pins and abstract; Section 13 gives its use, and Section 15.4
+the figures that changed. The figures of this section are from the release
+run of release 1.7 (``runs/23-release-1.7.rst``) unless a subsection names
+run 22.
+
+The rule is ``set_max_transition 227 [current_design]`` in
+``constraints/hbu_slew.sdc``, in the constraints' unit of picoseconds. A top
+that reads the block's SDC (``hbu.sdc`` of the views) gets the port budgets
+alone, as before; it should set the macros' limit at its own level too if it
+times the block flat.
+
+15.1  Spare cells
+-----------------
+
+ECO 3 uses four spare cells of groups 57 and 58, in the channel between
+``u_pos1`` and ``u_pos2``, and routes seven nets again. It adds, removes, moves
+and resizes no cell. The cells used by the three ECOs and those left are
+given in the table below.
+
+==============  ======  ======  ======  ==============================  ======
+Kind            ECO 1   ECO 2   ECO 3   Instances used by ECO 3         Free
+==============  ======  ======  ======  ==============================  ======
+INVx2           4       6       2       ``spare_58_1``, ``spare_58_2``  112
+NAND2x1         2       0       0                                       60
+NOR2x1          3       0       0                                       59
+AOI21x1         1       0       0                                       61
+OAI21x1         0       0       0                                       62
+AO22x1          2       1       2       ``spare_57_7``, ``spare_58_7``  57
+DFFHQNx1        1       0       0                                       61
+==============  ======  ======  ======  ==============================  ======
+
+With the 62 tie cells, 534 spare cells stay free. Groups 50, 51, 57 and 58
+have no inverter left, and groups 49, 57 and 58 no AO22. The channel between
+``u_pos1`` and ``u_pos2`` still holds free NAND2 and NOR2 cells in groups 50,
+51 and 57, AOI21 cells in groups 50, 51, 57 and 58 and AO22 cells in groups
+50 and 51, and free inverters stand in groups 47, 48, 49, 52 to 56 and 59
+to 61. OAI21 is no stage with an input tied low.
+
+15.2  Slew at the SRAM inputs
+-----------------------------
+
+The worst SRAM input slew of every level at SS on sign-off's extraction,
+from the project's SRAM input slew check of the release run, is given in the
+table below.
+
+==================  ==================  ============================================  ==================
+Level               Pins over 227 ps    Worst                                         Rule
+==================  ==================  ============================================  ==================
+``hbu``             3 of 803            ``u_pos0`` ``we_in``, 255.4 ps, AND3x1        none
+``hbu_eco1``        3 of 803            ``u_pos0`` ``we_in``, 255.8 ps, AND3x1        none
+``hbu_eco2``        3 of 803            ``u_pos0`` ``we_in``, 255.8 ps, AND3x1        none
+``hbu_eco3``        0 of 803            ``u_topo0`` ``wd_in[28]``, 190.0 ps, BUFx6f   read back, 227 ps
+``hbu_1200``        0 of 803            ``u_topo0`` ``wd_in[22]``, 206.7 ps, BUFx4    none
+``hbu_compact``     0 of 803            ``u_topo1`` ``wd_in[28]``, 192.2 ps, BUFx8    none
+``hbu_compact_lp``  0 of 803            ``u_topo0`` ``wd_in[13]``, 181.6 ps, BUFx2    none
+``hbu_deep``        0 of 1,077          ``u_table`` ``wd_in[30]``, 95.2 ps, BUFx2     read back, 227 ps
+==================  ==================  ============================================  ==================
+
+The three levels over 227 ps are kept as released and stand in
+``tb/pending``. At ECO 3's write enable the driver, one ``AND3x1``, now sees
+four stage inputs on a net of a few microns (78.0 ps at its output, 340.6 ps
+before). Hold at FF on ``we_in`` is +46.9 to +51.2 ps and setup at SS +368.4
+ps or more (run 22), and every SRAM input of ECO 3 keeps +10.9 ps of hold or
+more at FF, as in ECO 2.
+
+15.3  Mixed rows
+----------------
+
+``make mixed-rows`` times flat the link between an ECO 3 copy and a
+deep-list copy of release 1.7, in both orders, and between a compact and a
+low-power copy, as in Section 14.3. The worst slack of each link is given in
+the table below (west copy first).
+
+======================  ================  ==========  =========  =========  =========
+Row                     Link              Setup SS    Hold SS    Hold TT    Hold FF
+======================  ================  ==========  =========  =========  =========
+ECO 3, deep list        flit and valid    +362.6      +174.5     +111.9     +77.9
+ECO 3, deep list        credit            +402.6      +329.5     +214.9     +151.0
+deep list, ECO 3        flit and valid    +268.5      +161.0     +106.6     +72.8
+deep list, ECO 3        credit            +418.8      +314.2     +210.6     +152.0
+compact, low power      flit and valid    +382.6      +135.1     +93.9      +67.1
+compact, low power      credit            +439.3      +309.1     +199.3     +140.4
+low power, compact      flit and valid    +479.8      +142.3     +94.6      +65.1
+low power, compact      credit            +506.7      +256.2     +169.1     +121.4
+======================  ================  ==========  =========  =========  =========
+
+Every link passes. The link with the deep-list copy west is the tighter,
++268.5 ps of setup at SS (ECO 2 beside the deep-list layout of release 1.5:
++326.1 ps), since the new layout's flit outputs arrive later. A row that
+mixes release 1.0, 1.1 or ECO 2 copies with deep-list copies of release 1.7
+abuts on the same pins and was not timed flat.
+
+15.4  Deep-list derivative
+--------------------------
+
+The new layout's figures for integration are given in the table below,
+beside those of release 1.5's layout of Section 13.
+
+===================================  ====================  ====================
+Figure                               Release 1.7           Release 1.5
+===================================  ====================  ====================
+Power at TT, workload (mW)           45.66                 45.51
+  macro allowance / views (mW)       23.08 / 11.31         23.08 / 11.31
+  standard cells (mW)                11.28                 11.12
+  clock / sequential / comb. (mW)    2.03 / 3.94 / 5.31    1.99 / 3.97 / 5.16
+Power at TT, deep-list run (mW)      56.71 (cells 18.05)   56.52 (17.86)
+Port skew at SS (ps)                 14.6                  14.2
+Mean clock arrival, SS / TT / FF     236.9 / 172.9 /       see Section 13.3
+(ps, no driver on ``clk``)           136.6
+Mean clock arrival, BUFx4 on         252.4 / 183.1 /       see Section 13.3
+``clk`` (ps)                         143.5
+Worst hold at FF (ps)                +9.1                  +8.5
+Flat link of two copies, SS setup    +346.9 / +84.3        +315.2 / +82.6
+/ FF hold (ps)
+Worst SRAM input slew at SS (ps)     95.2                  240.7
+Worst drop of the 48 offsets         1.047% VDD, copy 4    0.883% VSS, copy 9
+                                     of row 3              of row 2
+===================================  ====================  ====================
+
+The clock arrival is the views' latency report (``log/hbu_*_latency.rpt``),
+the reference of the port budgets. The drop of
+VDD and VSS at each of the 48 offsets of the new layout (``make ir-offsets
+IR_LEVEL=hbu_deep``) is given in the two tables below, in percent of the
+0.7 V supply, copies west to east from 0 and rows south to north from 0.
+
+The drop of VDD:
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     0.681  0.838  0.690  0.868  0.687  0.985  0.624  0.751  0.727  0.703  0.761  0.700
+1     0.801  0.736  0.881  0.700  1.015  0.741  0.808  0.682  0.790  0.740  0.717  0.883
+2     0.708  0.873  0.715  0.908  0.672  1.025  0.669  0.772  0.752  0.724  0.792  0.724
+3     0.834  0.758  0.911  0.728  1.047  0.734  0.836  0.716  0.809  0.768  0.744  0.916
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The drop of VSS:
+
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row       0      1      2      3      4      5      6      7      8      9     10     11
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+0     0.823  0.660  0.855  0.694  0.962  0.668  0.770  0.718  0.726  0.755  0.698  0.817
+1     0.681  0.810  0.623  0.931  0.676  0.773  0.665  0.762  0.682  0.670  0.814  0.648
+2     0.873  0.700  0.917  0.693  1.024  0.715  0.806  0.757  0.756  0.800  0.722  0.866
+3     0.708  0.855  0.665  0.986  0.698  0.814  0.710  0.796  0.718  0.697  0.862  0.684
+====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Every offset passes with 0.95% or more of the 2% left to the chip's grid.
+The release run signs off copy 9 of row 2 (0.724% VDD, 0.800% VSS), the worst
+offset of the layout of release 1.5; from the commit that follows it the
+configuration signs off copy 4 of row 3 (``signoff/hbu_deep.power.toml``).
+
+15.5  Views
+-----------
+
+``make eco3-handoff`` writes the views of ECO 3 to ``build/views-eco3`` from
+the layout in ``build/eco3``, and ``make deep-handoff`` those of the new
+deep-list layout to ``build/views-deep``, with the sessions and checks of
+Section 8, each timing view in a session of its own corner. ECO 3's abstract
+equals release 1.1's byte for byte, and the deep-list abstract release
+1.0's, which is the same file (``59212fb3...``). The views and their
+checksums are given in the tables below.
+
+The views of ECO 3 are given in the table below.
+
+================  ==========  ================================================================
+File              Bytes       SHA-256
+================  ==========  ================================================================
+``hbu.gds``       81,628,744  ``757e1f695241a07f963eecd131ae87b074f0c16572fde0c6df371cec8594178a``
+``hbu.spef``      47,907,177  ``51e3406d181314a1866a35bf22cd126b444e39d210bffe2c13eba28410a76bad``
+``hbu.lef``       49,979      ``59212fb35145cf0f8ef1722a35a89465157fa239a39da10a572d4734ae527ef1``
+``hbu.v``         6,513,756   ``8a4fead74cf96c2cceb94a31f9a487e3da422a170b2b85aa6ae66d9f70eec322``
+``hbu_pg.v``      31,568,526  ``d30fff5e415b7edd5882abdcc18c1a18e13cfb69e6beeca345d1d707c36549bf``
+``hbu.sdc``       141,415     ``8fde659973def9618076739b285a5f45efd4b053a19efd934910e8682e0ef1cc``
+``hbu_ss.lib``    797,903     ``177b4535177a90d0863e0f7da8224757d20b66c265933068cccb6539aaaaf423``
+``hbu_tt.lib``    782,283     ``ec2c8e91bb982788951a95cd99af8d30c9b16c29b47a20b3c89736681bb3200e``
+``hbu_ff.lib``    773,107     ``d037158fe23a383bf54b4107fb7feac76331c8c502b9ae56cd23acab6d1f6d81``
+================  ==========  ================================================================
+
+The layout behind them is ``build/eco3/6_final.def``, SHA-256
+``a81c8dde4e68450c65c7b254de46d6993cc0dc1920a5e26499f1eb7a8d6a3666``.
+
+The views of the deep-list derivative are given in the table below.
+
+================  ==========  ================================================================
+File              Bytes       SHA-256
+================  ==========  ================================================================
+``hbu.gds``       74,726,480  ``bbebc8097314bda9c6bb18b6a25b56de57aa06ad3360df4aaa5d809115f9a1dd``
+``hbu.spef``      51,128,246  ``da36c5113355a24f944db3e4771c9b9b4f546f6549d14c3397ac68938a85fced``
+``hbu.lef``       49,979      ``59212fb35145cf0f8ef1722a35a89465157fa239a39da10a572d4734ae527ef1``
+``hbu.v``         6,764,605   ``42ce9a264927b6d9f5dcff93a7132008f68f5247eeb5bf859ccc00c42431a141``
+``hbu_pg.v``      24,839,653  ``edba4fae0afa07acc2f159c779f453f0f68fb25856ad582c49726a1979c60e19``
+``hbu.sdc``       157,615     ``56ee9dee34d9fff78ae3fccd63761da1d85b4a943500a6edc12e9cac09eae235``
+``hbu_ss.lib``    834,297     ``3d25ba8be6e002a9ee49304d18db117c869b74678f015b71b03985892e841985``
+``hbu_tt.lib``    860,443     ``0f0a21818ea24273bd6b12f7a7e4bf2827e0a15c4563a03ed1e2402c246012b4``
+``hbu_ff.lib``    841,621     ``fb73955ed788862021c5fe96e97924b3184e38bde18c5c4884a17b98edeea593``
+================  ==========  ================================================================
+
+The layout behind them is ``build/deep/6_final.def``, SHA-256
+``1ff37f8bffb93562fc5b7ee4c0cce6641b9e7575877149e2847b88d81cfcedd3``.

@@ -1976,7 +1976,7 @@ transition of 9 to 227 ps, and the macros' Liberty states 227 ps as its
 alone and the constraints of release 1.0 set no limit, so neither the flow's
 repair nor sign-off's electrical check held the SRAM inputs to it. In
 releases 1.0, 1.1 and ECO 2, ``we_in`` of the three position copies reached
-255.5 to 255.8 ps, and in release 1.5 three topology bank inputs of the
+255.1 to 255.8 ps, and in release 1.5 three topology bank inputs of the
 deep-list derivative up to 240.7 ps. A real macro's setup and hold grow with
 the input slew, so a figure taken beyond the range is no sign-off figure.
 
@@ -2025,14 +2025,14 @@ The ``we_in`` pins of ``u_pos1`` and ``u_pos2`` face that channel; that of
 ``u_pos0`` lies at 42.89, 138.92 um, 41.5 um west. Each pin moves behind a
 stage of its own; the forms are those of ECO 2 (Section 22.2):
 
-===========  ===================  ===============  =================  ===================================
-Copy         Stage                Cells            Centre (um)        Place
-===========  ===================  ===============  =================  ===================================
-``u_pos0``   INVx2 pair           ``spare_58_2``,  83.65, 131.35;     beside the driver, so that the
-                                  ``spare_58_1``   83.43, 131.35      stage carries the 41.5 um wire
-``u_pos1``   AO22x1, A1 A2 joined ``spare_57_7``   81.03, 131.35      beside the pin
-``u_pos2``   AO22x1, A1 A2 joined ``spare_58_7``   85.51, 131.35      beside the pin
-===========  ===================  ===============  =================  ===================================
+===========  ======================  ===============  =================  ===================================
+Copy         Stage                   Cells            Centre (um)        Place
+===========  ======================  ===============  =================  ===================================
+``u_pos0``   INVx2 pair              ``spare_58_2``,  83.65, 131.35;     beside the driver, so that the
+                                     ``spare_58_1``   83.43, 131.35      stage carries the 41.5 um wire
+``u_pos1``   AO22x1, A1 A2 joined    ``spare_57_7``   81.03, 131.35      beside the pin
+``u_pos2``   AO22x1, A1 A2 joined    ``spare_58_7``   85.51, 131.35      beside the pin
+===========  ======================  ===============  =================  ===================================
 
 The driver then sees four stage inputs on a net of a few microns in place of
 the three macro pins and their wire. Free cells may come from any group; a
@@ -2049,4 +2049,18 @@ so the bar is 227 ps. It stops on OAI21 or an inverting form, on a bar over
 ``hbu_deep`` is laid out again from its own sources, with its synthesis of
 release 1.5 and its floorplan, and its layout stages read the rule. Its
 locked limits, outline, pins and every other target of Section 21 stay as
-they are, and are met again on the new layout.
+they are, and are met again on the new layout: 45.66 mW at TT on the
+workload (limit 46.0 mW), 11.28 mW of it in the cells (limit 11.5 mW), setup
++34.4 ps and hold +9.1 ps, every SRAM input at 95.2 ps or less at SS and at
++20.1 ps of hold or more at FF, the worst pin of the design at 146.5 ps, and
+a drop of 1.047% at the worst of the 48 bump offsets. The repair under the
+rule added cells: 54,967 in the final layout against 53,243 in release 1.5.
+Its abstract equals release 1.0's byte for byte.
+
+23.4  Levels kept as released
+-----------------------------
+
+``hbu``, ``hbu_eco1`` and ``hbu_eco2`` keep their final DEFs and stay open on
+the SRAM input slew check; ``hbu_1200``, ``hbu_compact`` and ``hbu_compact_lp``
+keep theirs and pass it without the rule (206.7 ps at most at their SRAM
+inputs). A slot of release 1.0 or 1.1 takes ``hbu_eco3``.

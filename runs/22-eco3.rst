@@ -260,4 +260,4 @@ ir-offsets IR_LEVEL=hbu_deep`` on the new final DEF is given.
   project's SRAM slew check holds the SRAM inputs, with its planted load as
   the faulty input.
 * ``hbu``, ``hbu_eco1`` and ``hbu_eco2`` stay as released, with the three
-  ``we_in`` pins at 255.5 to 255.8 ps, listed in ``tb/pending``.
+  ``we_in`` pins at 255.1 to 255.8 ps, listed in ``tb/pending``.

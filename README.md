@@ -15,10 +15,14 @@ same unit at 941 ps in a die of 190.944 x 127.296 um, 19% smaller, placed at
 compact unit with its power recovered: 38.5 mW at TT on the workload against
 55.9 mW, in the same outline and pins. The deep-list derivative, level
 `hbu_deep`, is the low-power unit with a list of up to 2,048 triplets in eight
-memory banks with parity, in the outline and pins of release 1.0. ECO 2,
-level `hbu_eco2`, is release 1.1 with delay on spare cells in front of the
-SRAM write data inputs whose hold at FF was under +10 ps, in metal alone,
-and is what a slot of release 1.0 or 1.1 should now take.
+memory banks with parity, in the outline and pins of release 1.0, laid out
+again in release 1.7 with every pin's slew held to 227 ps. ECO 2, level
+`hbu_eco2`, is release 1.1 with delay on spare cells in front of the SRAM
+write data inputs whose hold at FF was under +10 ps, in metal alone. ECO 3,
+level `hbu_eco3`, is ECO 2 with the write enable of the three position
+copies rebuffered on spare cells, in metal alone, so that every SRAM input
+stays inside the 9 to 227 ps over which the macros are characterized; it is
+what a slot of release 1.0 or 1.1 now takes.
 
 ![Routed layout of hbu](doc/figures/hbu_routed.png)
 
@@ -27,7 +31,8 @@ one row along the north edge, with a channel at every pin edge, the link pins
 in the southern part of the west and east edges, and clock, reset and scan
 pins on the south edge. `doc/figures/hbu_eco1_changes.png` marks the spare
 cells and the rerouted nets of ECO 1, `doc/figures/hbu_eco2_changes.png`
-those of ECO 2, and `doc/figures/hbu_placed_modules.png`
+those of ECO 2, `doc/figures/hbu_eco3_changes.png` those of ECO 3, and
+`doc/figures/hbu_placed_modules.png`
 shows the placement coloured by module. `doc/figures/hbu_1200_routed.png` shows
 the routed layout of speed grade 1200, with the same macro row and pins, and
 `doc/figures/hbu_compact_routed.png` and
@@ -37,30 +42,37 @@ with the topology banks stacked at the west edge, and
 `doc/figures/hbu_compact_lp_placed_modules.png` and
 `doc/figures/hbu_compact_lp_congestion.png` those of the low-power derivative.
 `doc/figures/hbu_deep_routed.png`, `doc/figures/hbu_deep_placed_modules.png`
-and `doc/figures/hbu_deep_congestion.png` show the deep-list derivative, with
-its fifteen macros in stacks of two along the north edge, and
+and `doc/figures/hbu_deep_congestion.png` show the deep-list derivative as
+laid out in release 1.7, with its fifteen macros in stacks of two along the
+north edge, and
 `doc/figures/hbu_deep_trial_shared.png` and
 `doc/figures/hbu_deep_trial_shared_congestion.png` the arrangement of the
 plan that was tried and not taken.
 
 ## Status
 
-This is release 1.6. It holds six levels:
+This is release 1.7. It holds eight levels:
 
-- `hbu`, release 1.1 as released: release 1.0 with ECO 1, which reports a
-  position, topology or table write during COMPUTE in bit 106 of the status
-  flit (the late-write flag, `doc/interface.rst`, Section 6.1). The ECO is made
-  on the routed 1.0 layout with 13 spare cells and 33 rerouted nets. The 1.0
-  RTL, testbench, model, constraints and flow are unchanged, and the RTL,
-  model and testbench of 1.1 are patches in `eco/` (`doc/specification.rst`,
-  Section 17).
-- `hbu_eco2`, ECO 2: release 1.1 with delay from 7 spare cells, in metal and
-  vias alone, in front of the SRAM write data inputs that kept less than
-  +10 ps of hold at FF, so that every SRAM input of release 1.1 now keeps
-  +10.9 ps or more on sign-off's extraction. Its function, pins, abstract
-  and limits are those of release 1.1, and no cell is added, removed, moved
-  or resized (`doc/specification.rst`, Section 22). **A slot of release 1.0
-  or 1.1 should now take `hbu_eco2`.**
+- `hbu`, release 1.0 as released: the unit at 941 ps, kept with its final
+  DEF of release 1.0 (`doc/specification.rst`, Sections 1 to 16).
+- `hbu_eco1`, release 1.1 as released: release 1.0 with ECO 1, which reports
+  a position, topology or table write during COMPUTE in bit 106 of the
+  status flit (the late-write flag, `doc/interface.rst`, Section 6.1). The ECO
+  is made on the routed 1.0 layout with 13 spare cells and 33 rerouted nets.
+  The 1.0 RTL, testbench, model, constraints and flow are unchanged, and the
+  RTL, model and testbench of 1.1 are patches in `eco/`
+  (`doc/specification.rst`, Section 17).
+- `hbu_eco2`, ECO 2, as released in 1.6: release 1.1 with delay from 7 spare
+  cells, in metal and vias alone, in front of the SRAM write data inputs that
+  kept less than +10 ps of hold at FF, so that every SRAM input keeps +10.9 ps
+  or more on sign-off's extraction (`doc/specification.rst`, Section 22).
+- `hbu_eco3`, ECO 3: ECO 2 with the write enable of the three position
+  copies moved behind stages of 4 spare cells, in metal and vias alone, so
+  that every SRAM input is at 227 ps or less at SS on sign-off's extraction
+  (`we_in`: 255.5 to 255.8 ps before, 55.6 to 62.1 ps after). Its function,
+  pins, abstract and limits are those of release 1.1, and no cell is added,
+  removed, moved or resized (`doc/specification.rst`, Section 23). **A slot of
+  release 1.0 or 1.1 now takes `hbu_eco3`.**
 - `hbu_1200`, speed grade 1200: the function of release 1.1 at 833 ps
   (1.2 GHz) at SS, placed and routed anew in the outline, pins and pin order
   of release 1.0, with SLVT on 8.1% of the cells (`doc/specification.rst`,
@@ -84,52 +96,107 @@ This is release 1.6. It holds six levels:
 - `hbu_deep`, the deep-list derivative: the low-power unit with a topology
   list of up to 2,048 triplets in eight 256x34 banks whose words carry two
   parity bits, at 941 ps in the outline, pins and pin positions of release
-  1.0, at 45.5 mW at TT on the workload, 11.1 mW of it in the standard cells.
+  1.0, laid out again in release 1.7 with the slew of every pin held to
+  227 ps (its SRAM inputs at 95.2 ps or less, 240.7 ps in release 1.5), at
+  45.7 mW at TT on the workload, 11.3 mW of it in the standard cells.
   `LIST_DEEP` (0x0406) turns on the range 0x1000 to 0x17FF, the count of up
   to 2,048 and `PARITY_INJECT` (0x0405); while it is clear the unit decodes
   every flit as release 1.1. A word that fails its parity counts as skipped
   and sets bit 117 of the status flit. The RTL, model and testbench changes
   are the patches `eco/0009` to `eco/0013`, applied for this level alone
-  after those of release 1.4 (`doc/specification.rst`, Section 21). A copy
-  drops into a slot of release 1.0.
+  after those of release 1.4 (`doc/specification.rst`, Sections 21 and 23).
+  A copy drops into a slot of release 1.0.
 
-`make release` on a clean checkout of commit `d04aef8`, into an empty
-build folder, in 169 minutes, rebuilt the 1.0 layout unchanged (final
+**`hbu`, `hbu_eco1` and `hbu_eco2` are open on the project's SRAM input slew
+check:** the write enable of their three position copies reaches `we_in`
+with 255.1 to 255.8 ps at SS on sign-off's extraction, over the 227 ps to
+which the macros' tables are characterized. The three levels are kept as
+released, each stands in `tb/pending` with a row of the project's own
+(`hbu/check-macro-input-slew` and so on, with its figure), and sign-off
+itself, which does not apply the macros' limit to their inputs, passes
+them. A slot of release 1.0 or 1.1 takes `hbu_eco3`.
+
+`make release` on a clean checkout of commit `8a38f7f`, into an empty
+build folder, in 206 minutes, rebuilt the 1.0 layout unchanged (final
 DEF SHA-256 `8e7ee8ca...`), ran ECO 1 on it (`f9e3a0c3...`, as in release
-1.1) and ECO 2 on that (`a0c0aa09...`, the DEF of run 20), built the grade
-(`9bde32d9...`, as in release 1.2), the compact derivative (`87628d28...`,
-as in release 1.3), the low-power derivative (`9c48d354...`, as in release
-1.4) and the deep-list derivative (`461dbed9...`, as in release 1.5), and
+1.1), ECO 2 on that (`a0c0aa09...`, as in release 1.6) and ECO 3 on that
+(`a81c8dde...`, the DEF of run 22), built the grade (`9bde32d9...`, as in
+release 1.2), the compact derivative (`87628d28...`, as in release 1.3), the
+low-power derivative (`9c48d354...`, as in release 1.4) and the deep-list
+derivative under the slew rule (`1ff37f8b...`, the DEF of run 22), and
 printed, with `--release`:
 
     SIGNOFF PASS hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hbu_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_compact_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS hbu_deep: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The project's own checks passed on all seven final netlists and rejected
-their faulty inputs, the stage of ECO 2 stopped on each of its faulty
-settings, the hand-off views of both ECOs, the grade and the three
-derivatives passed their checks (ECO 2's abstract equals release 1.1's byte
-for byte), two abutted copies of the compact derivative routed pin to pin,
-and the four mixed rows passed flat timing (`runs/21-release-1.6.rst`). No
-item is pending: `tb/pending` is empty. The DRC of the areas of ECO 2's
-change (`make eco2-change-drc`, commit `293fbf5`) ran on the layouts of this
-release run afterwards; it is part of `make signoff` from that commit on.
-Every figure of ECO 2 below comes from the release run, but for the touched
-pins and the attempts, which come from run 20 on the same final DEF
-(`runs/20-eco2.rst`). The figures of the earlier levels equal those of their
-own release runs. The commits after `d04aef8` change the documents, CI and
-one comment of the ECO 2 script, and add the DRC of the change and a report
-of the slew at the SRAM inputs (`make macro-input-slew`), which ran on this
-release run's layouts (`runs/21-release-1.6.rst`, Section 2).
+The project's own checks passed on the final netlists of `hbu_eco3`,
+`hbu_1200`, `hbu_compact`, `hbu_compact_lp` and `hbu_deep` and rejected
+their faulty inputs, the SRAM input slew check with the rule read back on
+`hbu_eco3` and `hbu_deep`. On `hbu`, `hbu_eco1` and `hbu_eco2` every own check
+passed but the SRAM input slew check, which failed on the three `we_in` pins
+as its rows in `tb/pending` list (`own checks of hbu: 4 passed, 1 listed
+misses, 0 failed`, and so on); sign-off, which does not apply the macros'
+limit to their inputs, prints SIGNOFF PASS for them with `--release` and the
+rows in place, so **these three levels are signed off by sign-off and open on
+the project's own check**. The stages of ECO 2 and ECO 3 stopped on each of
+their faulty settings, the hand-off views of the three ECOs, the grade and
+the three derivatives passed their checks (the abstracts of ECO 2 and ECO 3
+equal release 1.1's and the deep-list derivative's release 1.0's, all one
+file, byte for byte), two abutted copies of the compact derivative routed
+pin to pin, and the four mixed rows passed flat timing
+(`runs/23-release-1.7.rst`). Every figure of ECO 3 and of the deep-list
+derivative below comes from the release run, but for the touched pins and the
+attempt (run 22 on the same final DEF, `runs/22-eco3.rst`) and the drop at the
+48 bump offsets (`make ir-offsets` on the same final DEF, run 23, Section 4).
+The release run signs off the deep-list derivative's feed points of copy 9 of
+row 2, the worst offset of its layout of release 1.5 (0.800% on VSS on the new
+layout); the worst of the new layout is copy 4 of row 3 at 1.047% on VDD, and
+from commit `d51df3d` on the configuration signs that one off. The figures of
+the earlier levels equal those of their own release runs. The commits after
+`8a38f7f` change the documents, that feed point file and its comment, and
+the figures in the text of the three rows of `tb/pending`.
+
+The targets of ECO 3 are given in the table below, beside the figures of
+ECO 2 (`hbu_eco2`) where they differ, both from the release run of 1.7
+(the touched pins and the attempt from run 22 on the same final DEF,
+`runs/22-eco3.rst`).
+
+| Target | Limit, ECO 3 | Measured, ECO 3 | `hbu_eco2` |
+|---|---|---|---|
+| Function | release 1.1's, unchanged | equivalence with release 1.1's synthesis, the patched RTL and the eleven runs on RTL, synthesized and final netlists: pass | the same |
+| Metal-only change | no cell added, removed, moved or resized | none of each, 4 spare cells used, 7 nets rerouted | 7 spare cells, 15 nets, on release 1.1 |
+| Frozen against ECO 2's final DEF | ports, pins, pin order, outline, placement, base layers, clock tree | all unchanged, nothing under `except` | against release 1.1 |
+| Slew at every SRAM input, SS, sign-off's extraction | at most 227 ps | 190.0 ps (`u_topo0` `wd_in[28]`, untouched), 0 of 803 inputs over; `we_in` of the position copies 55.6 to 62.1 ps | `we_in` 255.5 to 255.8 ps, 3 over |
+| Slew rule, every pin | 227 ps in both modes (`constraints/hbu_slew.sdc`) | read back as 227 ps, 0 pins over; sign-off's electrical check: 0 pins over, limit 0.227 ns | none read |
+| Touched pins, slew at SS | at most 227 ps on sign-off's extraction; bar on the flow's 227 ps less the largest excess | at most 82.4 ps; the flow reads 0.6 to 5.4 ps more than sign-off, so the bar is 227 ps | none |
+| Hold at every SRAM input, FF, sign-off's extraction | at least +10 ps | +10.9 ps (`u_pos2` `wd_in[57]`, untouched), 0 of 770 timed inputs under the bar; `we_in` +46.9 to +51.2 ps | +10.9 ps; `we_in` +64.3 to +70.9 ps |
+| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +20.1 ps (TT +264.1, FF +320.4); `we_in` +368.4 ps or more | the same; `we_in` +326.7 ps or more |
+| Setup in shift, 10 ns | slack >= 0 | +4,665 ps at SS | the same |
+| Hold at SS, TT, FF | slack >= 0 | +24.0, +13.2, +6.8 ps (worst at FF the west flit input, 0 ps budget outside) | the same |
+| Link port budgets | 376 ps in and out | met | met |
+| Link between two abutted copies, flat | slack >= 0 | setup +426.4 ps at SS, hold +81.4 ps at FF | +426.4, +81.4 ps |
+| Mixed rows, flat | slack >= 0 | beside the new `hbu_deep`, both orders: setup at least +268.5 ps at SS, hold at least +72.8 ps at FF; all eight links of the mixed rows pass | beside `hbu_deep` of release 1.5 |
+| Port skew at port registers | 5% or 30 ps of the mean | 10.7 ps | 10.7 ps |
+| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst +89.2 ps | +89.2 ps |
+| Static IR drop per rail | 2% | 1.27% VSS, 0.77% VDD (estimate) | the same |
+| Power at TT, workload | none | 56.2 mW, 44.2 mW in macros (estimate) | the same |
+| Wire length | none | 296,648 um | 296,609 um |
+| Leakage of the cells, TT and SS | none | 20.16 and 214.59 uW by `make leakage` | 20.16 and 214.58 uW |
+| DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes); no new marker of a rule that ECO 2 keeps in the 9 areas of the change | the same, 44 areas |
+| Abstract | equal to release 1.1's byte for byte | equal (SHA-256 `59212fb3...`), pins against release 1.1's abstract: pass | the same |
+| Hand-off views | checked against the layout | LEF, SS, TT and FF models, netlist ports, pins against release 1.1's abstract: pass | pass |
+| Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, as in release 1.1 | the same |
+| Testbench coverage, mutants | as for `hbu` | 99.4% and 98.7%, 30 of 30 and 20 of 20 | the same |
 
 The targets of ECO 2 are given in the table below, beside the figures of
 release 1.1 (`hbu_eco1`) where they differ, both from the release run of
-1.6.
+1.6, which the release run of 1.7 repeated.
 
 | Target | Limit, ECO 2 | Measured, ECO 2 | `hbu_eco1` |
 |---|---|---|---|
@@ -158,51 +225,57 @@ release 1.1 (`hbu_eco1`) where they differ, both from the release run of
 | Scan | 16 chains, full scan | 16 chains of 597 to 598 flops, as in release 1.1 | the same |
 | Testbench coverage, mutants | as for `hbu` | 99.4% and 98.7%, 30 of 30 and 20 of 20 | 99.4%, 98.7%, 30 of 30, 20 of 20 |
 
-The targets of the deep-list derivative are given in the table below,
-beside the figures of `hbu_compact_lp` where they differ (sign-off's figures
-of the release run of 1.5, which the release run of 1.6 repeated; the drop
-at the 48 bump offsets, the power of the deep-list run and the floorplan
-trials come from run 18 on the same final DEF, `runs/18-deep.rst`).
+The targets of the deep-list derivative are given in the table below, on
+its layout of release 1.7 under the slew rule beside those of its layout of
+release 1.5 (sign-off's figures of the release run of 1.7, and of 1.5, which
+the release run of 1.6 repeated). The drop at the 48 bump offsets of the new
+layout comes from `make ir-offsets` on the same final DEF (`runs/23-release-1.7.rst`,
+Section 4), the power of the deep-list run from `make deep-power-deep-run`
+on it, and the figures of release 1.5's layout that are not sign-off's from
+run 18 (`runs/18-deep.rst`).
 
-| Target | Limit, deep list | Measured, deep list | `hbu_compact_lp` |
+| Target | Limit, deep list | Measured, release 1.7 layout | Release 1.5 layout |
 |---|---|---|---|
-| Topology list | up to 2,048 triplets in eight 256x34 banks with parity | 2,048 triplets, parity written and checked, `LIST_DEEP` and `PARITY_INJECT` as specified: bench pass | 512 |
-| 2,048-triplet list | at most 2,085.5 intervals | 4,147 cycles, 2,073.5 intervals | none |
-| Sustained rate across bank switches | (N2048 - N256) / 1,792 intervals at most 1.0 | 1.000 | none |
+| Topology list | up to 2,048 triplets in eight 256x34 banks with parity | 2,048 triplets, parity written and checked, `LIST_DEEP` and `PARITY_INJECT` as specified: bench pass | the same |
+| 2,048-triplet list | at most 2,085.5 intervals | 4,147 cycles, 2,073.5 intervals | the same |
+| Sustained rate across bank switches | (N2048 - N256) / 1,792 intervals at most 1.0 | 1.000 | the same |
 | Workload list, sustained rate, pass-through, interval | 549.5 intervals, 1.0, 4 cycles, 2 to 4 | 1,075 cycles (537.5), 1.0, 3 cycles, 2 | the same |
 | Eleven runs of release 1.1 | pass unchanged, none exempt | 11 of 11 on RTL, synthesized and final netlists | the same |
-| Power at TT, workload | at most 46.0 mW | 45.51 mW: 23.08 macro allowance, 11.31 macro views, 11.12 cells (estimate) | 38.49 mW |
-| Standard cells at TT, workload | at most 11.5 mW | 11.12 mW: clock 1.99, sequential 3.97, combinational 5.16 | 10.80 mW |
-| Power at TT, deep-list run | none | 56.52 mW, 17.86 mW of it in the cells (run 18) | none |
-| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +33.6 ps (TT +236.1, FF +337.2) | +28.3 ps |
-| Setup in shift, 10 ns | slack >= 0 | +4,611 ps at SS | +4,647 ps |
-| Hold at SS, TT, FF | slack >= 0 | +25.3, +14.1, +8.5 ps | +5.4, +5.9, +2.9 ps |
-| Hold at the west flit port registers, FF | aim +5 ps | at least +8.5 ps (the worst hold at FF lies elsewhere) | +2.9 ps |
-| Hold at every SRAM input, FF | at least +10 ps | +19.2 ps, 0 of 1,038 timed data inputs under the bar (24 more tied) | +17.6 ps |
+| Slew at every SRAM input, SS, sign-off's extraction | at most 227 ps | 95.2 ps (`u_table` `wd_in[30]`), 0 of 1,077 inputs over | 240.7 ps (`u_topo0` `wd_in[31]`), 3 over |
+| Slew rule, every pin | 227 ps in the flow and in both modes of sign-off (`constraints/hbu_slew.sdc`) | read back as 227 ps, 0 pins over; sign-off's electrical check: worst 146.5 ps, limit 0.227 ns | none; worst 206.4 ps against the library's 320 ps |
+| Power at TT, workload | at most 46.0 mW | 45.66 mW: 23.08 macro allowance, 11.31 macro views, 11.28 cells (estimate) | 45.51 mW |
+| Standard cells at TT, workload | at most 11.5 mW | 11.28 mW: clock 2.03, sequential 3.94, combinational 5.31 | 11.12 mW |
+| Power at TT, deep-list run | none | 56.71 mW, 18.05 mW of it in the cells | 56.52 mW, 17.86 mW |
+| Setup at SS, 0.63 V, 100 C, func | 941 ps, slack >= 0 | +34.4 ps (TT +234.9, FF +337.5) | +33.6 ps (TT +236.1, FF +337.2) |
+| Setup in shift, 10 ns | slack >= 0 | +4,651 ps at SS | +4,611 ps |
+| Hold at SS, TT, FF | slack >= 0 | +27.6, +17.5, +9.1 ps | +25.3, +14.1, +8.5 ps |
+| Hold at the west flit port registers, FF | aim +5 ps | at least +9.1 ps (the worst hold at FF lies elsewhere) | at least +8.5 ps |
+| Hold at every SRAM input, FF | at least +10 ps | +20.1 ps, 0 of 1,038 timed data inputs under the bar (24 more tied) | +19.2 ps |
 | Link port budgets | 376 ps in and out | met | met |
-| Link between two abutted copies, flat | slack >= 0 | setup +315.2 ps at SS, hold +82.6 ps at FF | +371.7, +66.2 ps |
-| Port skew at port registers | 5% or 30 ps of the mean | 14.2 ps | 19.6 ps |
-| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst +46.9 ps | +56.2 ps |
-| Macro clock pins | a gate each, within the clock slew bar (60 ps at TT) | 15 `ICGx8DC`, 2.2 to 6.9 um from the pin; rise 25.6 to 27.1 ps at TT, 40.0 to 41.6 ps at SS | 9 gates |
-| Clock gating | every register bank | 152 gates: 15 at the macros | 146 gates |
-| Die area, outline | at most 32,000 um2; release 1.0's outline if it fits | release 1.0's, 211.68 x 141.12 um, 29,872.3 um2 | 24,306.4 um2 |
-| Placed utilization | at most 66% in release 1.0's outline (floorplan check) | 61.9% placed, 63.3% final | 65.7% |
-| Ports, pins, pin positions | those of release 1.0 | frozen check of ports, pins, pin order and outline against release 1.0's DEF without its 256x32 banks; pin script output equal (`make deep-check-pins`); abstract's 303 pins equal to release 1.0's abstract | the compact ones |
-| Link pins beside the macros | keep-outs in their band 10 um or more from the edge | 10.10 um | below every keep-out |
-| Static IR drop per rail | 2% at the worst of the 48 bump offsets | 0.883% VSS at copy 9 of row 2, the worst of 48; 0.843% VDD at copy 11 of row 3 | 0.906% VDD |
+| Link between two abutted copies, flat | slack >= 0 | setup +346.9 ps at SS, hold +84.3 ps at FF | +315.2, +82.6 ps |
+| Mixed rows, flat | slack >= 0 | beside `hbu_eco3`, both orders: setup at least +268.5 ps at SS, hold at least +72.8 ps at FF | beside `hbu_eco2` |
+| Port skew at port registers | 5% or 30 ps of the mean | 14.6 ps | 14.2 ps |
+| Accumulate loop in one cycle | forward mux and 40-bit add | 360 of 360 sum bits, worst +44.4 ps | +46.9 ps |
+| Macro clock pins | a gate each, within the clock slew bar (60 ps at TT) | 15 `ICGx8DC`, 2.3 to 6.1 um from the pin; rise 25.5 to 26.9 ps at TT, 39.9 to 41.8 ps at SS | 15 `ICGx8DC`, 2.2 to 6.9 um from the pin; rise 25.6 to 27.1 ps at TT, 40.0 to 41.6 ps at SS |
+| Clock gating | every register bank | 152 gates: 15 at the macros | the same |
+| Die area, outline | at most 32,000 um2; release 1.0's outline if it fits | release 1.0's, 211.68 x 141.12 um, 29,872.3 um2 | the same |
+| Placed utilization | at most 66% in release 1.0's outline (floorplan check) | 62.3% placed, 63.8% final | 61.9%, 63.3% |
+| Ports, pins, pin positions | those of release 1.0 | frozen check of ports, pins, pin order and outline against release 1.0's DEF without its 256x32 banks; pin script output equal (`make deep-check-pins`); abstract equal to release 1.0's byte for byte (`59212fb3...`) | the same, abstract's pins equal |
+| Link pins beside the macros | keep-outs in their band 10 um or more from the edge | 10.10 um | the same |
+| Static IR drop per rail | 2% at the worst of the 48 bump offsets | 1.047% VDD at copy 4 of row 3, the worst of 48; 1.024% VSS at copy 4 of row 2; at the signed-off copy 9 of row 2 0.800% VSS, 0.724% VDD | 0.883% VSS at copy 9 of row 2, the worst of 48 |
 | SLVT share of cells | at most 25% | 0% | 0% |
-| Placed cells, spare cells | about 50,000, about 1% spare | 53,243 final, 729 spare in 81 groups (1.4%) | 53,119, 585 |
-| Wire length | none | 318,179 um | 281,670 um |
-| Leakage of the cells, TT and SS | none | 17.9 and 192.3 uW by `make leakage` | 18.4 and 197.4 uW |
+| Placed cells, spare cells | about 50,000, about 1% spare | 54,967 final, 729 spare in 81 groups (1.3%) | 53,243, 729 |
+| Wire length | none | 315,271 um | 318,179 um |
+| Leakage of the cells, TT and SS | none | 19.0 and 204.0 uW by `make leakage` | 17.9 and 192.3 uW |
 | DRC, LVS | clean | 0 violations, LVS pass (SRAMs as black boxes) | the same |
-| Scan | 16 chains, full scan | 16 chains of 600 to 601 flops | 597 to 598 |
-| Testbench coverage, mutants | as for `hbu` | 99.5% and 98.8%, 30 of 30 and 19 of 20 (survivor 111, the flit gate's enable stuck at 1) | 99.4%, 98.7%, 19 of 20 |
-| Hand-off views | checked against the layout, pins against release 1.0's abstract | LEF, SS, TT and FF models (57 of 57 comparisons), netlist ports, pins against release 1.0's abstract: pass | pass |
+| Scan | 16 chains, full scan | 16 chains of 600 to 601 flops | 600 to 601 flops |
+| Testbench coverage, mutants | as for `hbu` | 99.5% and 98.8%, 30 of 30 and 19 of 20 (survivor 111, the flit gate's enable stuck at 1) | 99.5% and 98.8%, 30 of 30 and 19 of 20 (survivor 111) |
+| Hand-off views | checked against the layout, abstract against release 1.0's | LEF, SS, TT and FF models, netlist ports, pins against release 1.0's abstract: pass; abstract equal byte for byte | pass |
 
 The targets of the low-power derivative are given in the table below,
 beside the figures of `hbu_compact` where they differ (sign-off's figures of
 the release run of 1.4, `runs/17-release-1.4.rst`, which the release runs of
-1.5 and 1.6 repeated; the power by group is in `doc/specification.rst`, Section
+1.5 to 1.7 repeated; the power by group is in `doc/specification.rst`, Section
 20.1, and the attempts in `runs/16-compact-lp.rst`).
 
 | Target | Limit, low power | Measured, low power | `hbu_compact` |
@@ -236,7 +309,7 @@ the release run of 1.4, `runs/17-release-1.4.rst`, which the release runs of
 The targets of the compact derivative are given in the table below, beside
 the figures of release 1.1 where they differ, from the release run of 1.3
 (`runs/15-release-1.3.rst`) and, for the drop at the bump offsets, run 14.
-The release runs of 1.4 to 1.6 signed it off again with the same final DEF and
+The release runs of 1.4 to 1.7 signed it off again with the same final DEF and
 figures.
 
 | Target | Limit, derivative | Measured, derivative | Release 1.1 |
@@ -268,7 +341,7 @@ figures.
 
 The targets of the grade are given in the table below, beside the figures of
 release 1.1 where they differ, from the release run of 1.2
-(`runs/13-release-1.2.rst`). The release runs of 1.3 to 1.6 signed the
+(`runs/13-release-1.2.rst`). The release runs of 1.3 to 1.7 signed the
 grade off again with the same final DEF and figures.
 
 | Target | Limit, grade 1200 | Measured, grade 1200 | Release 1.1 |
@@ -296,7 +369,7 @@ grade off again with the same final DEF and figures.
 | Hand-off views | checked against the layout | LEF, SS, TT and FF models, netlist ports, pins against 1.0's abstract: pass | pass |
 
 The figures of release 1.1 are given in the table below, from its own release
-run (`runs/11-release-1.1.rst`). The release runs of 1.2 to 1.6 signed
+run (`runs/11-release-1.1.rst`). The release runs of 1.2 to 1.7 signed
 it off again with the same final DEFs and figures.
 
 | Target | Limit | Measured, release 1.1 |
@@ -340,7 +413,10 @@ Open, or resting on estimates:
   around the change, cut from both layouts: no rule that release 1.1 keeps
   there gains a marker, and 107 new markers of the 13 rules that release
   1.1's own wires already break there are counted and not judged
-  (`runs/20-eco2.rst`, Section 5.1). The kit has no antenna rules and no LVS deck, so antennas were
+  (`runs/20-eco2.rst`, Section 5.1). ECO 3's change is checked the same way
+  on 9 areas: no new marker of a rule that ECO 2 keeps there, and 25 markers
+  of 3 rules that ECO 2's own wires break there (`runs/22-eco3.rst`,
+  Section 5). The kit has no antenna rules and no LVS deck, so antennas were
   not judged and LVS traced the metal to the cells' pins.
 - In release 1.1 the flag flop of ECO 1 is a spare flop on no scan chain, so
   the scan test does not reach it (`doc/integration.rst`, Section 6). In the
@@ -350,16 +426,20 @@ Open, or resting on estimates:
 - In release 1.1, hold at FF is +6.3 ps, on writes into the position copies.
   A top can lose 4 to 6 ps of that in flat timing. ECO 2 keeps +10.9 ps at
   every SRAM input, the grade +17.5 ps and +9.5 ps at its worst register.
-- The macros' Liberty gives 227 ps as `default_max_transition`, which the
-  timer applies to output pins alone, so sign-off's electrical check does
-  not read it at the SRAM inputs. `make macro-input-slew` does, on
-  sign-off's SS parasitics: the write enable of the three position copies,
-  one AND3x1, reaches them with 255.4 to 255.8 ps in release 1.0, 1.1 and
-  ECO 2, and three topology banks of the deep-list derivative see up to
-  240.7 ps on `wd_in[31]`; the grade and the compact and low-power
-  derivatives stay under it (`doc/design_review.rst`, H-4). The macros'
-  views are typical-only stand-ins whose timing does not depend on slew, so
-  this is listed and not fixed; the report is not part of `make signoff`.
+- SRAM input slew: `hbu`, `hbu_eco1` and `hbu_eco2` stay open on the
+  project's SRAM input slew check, with `we_in` of the three position copies
+  at 255.1 to 255.8 ps at SS against the macros' range of 227 ps, each with
+  its row in `tb/pending`; sign-off passes them, since neither the timer nor
+  its electrical check applies the macros' `default_max_transition` to their
+  inputs. ECO 3 closes it for a slot of release 1.0 or 1.1, and the
+  deep-list derivative is laid out again under the rule (`doc/design_review.rst`,
+  H-4 and Section 9). The rule, `constraints/hbu_slew.sdc`, is read only by
+  `hbu_eco3` and `hbu_deep`; the kept levels were built without it, and the
+  grade and the compact and low-power derivatives stay under 227 ps at their
+  SRAM inputs without it (206.7 ps at most) while other pins of theirs may
+  exceed it. Sign-off's electrical check names standard-cell inputs as its
+  worst pins; that it would fail on an SRAM input over the rule was not seen,
+  and the project's check holds those pins.
 - ECO 2: the thinnest SRAM inputs after the change are two it did not touch,
   `u_pos2` `wd_in[57]` at +10.9 ps and `wd_in[45]` at +11.5 ps, over the bar
   and as released. Moving the position pins behind the delay made the
@@ -441,12 +521,13 @@ Open, or resting on estimates:
   of two abutted copies was not run again, since the abstract equals the
   compact one.
 - `make ci` runs its steps in six lanes side by side; on a clean clone of
-  commit `c293f61` with an empty HOME it passed 36 of 36 steps in 7 minutes
-  34 seconds on the 15 cores of an idle machine (21 minutes 38 seconds for
-  32 steps one after another in release 1.5). The lanes share the CPUs by a
-  table of measured step times in `scripts/ci.mk`, which must be kept up to
-  date when steps change; a new step must go into the lane that owns its
-  build folder.
+  commit `d51df3d` with an empty HOME it passed 39 of 39 steps in 12 minutes
+  48 seconds on 7 CPUs (8 to 14), while the other 8 ran the release run
+  (release 1.6: 36 steps in 7 minutes 34 seconds on 15 idle cores). The lanes
+  share the CPUs by a table of measured step times in `scripts/ci.mk`, which
+  must be kept up to date when steps change; a new step must go into the
+  lane that owns its build folder. The times of ECO 3's two steps in that
+  table are estimates, not measured.
 - Deep-list derivative: the testbench of release 1.1 as locked fails all
   eleven runs on its RTL, each on one bookkeeping error of the SRAM enable
   rule, which knows nine memories; `eco/0012` gives the rule fifteen, and the
@@ -465,16 +546,16 @@ Open, or resting on estimates:
   survives, as mutant 110 does in the low-power derivative.
 - Deep-list derivative: the macro power of the 256x34 banks (0.96 mW at full
   rate) is the limits' estimate, scaled from the 256x32 macro, so its power
-  and drop are estimates. A row mixing ECO 2 and deep-list copies is timed
-  flat in both orders; one mixing release 1.0 or 1.1 copies with deep-list
-  copies was not. The model self-test of the patched copy was not run; it
+  and drop are estimates. A row mixing ECO 3 and deep-list copies is timed
+  flat in both orders; one mixing release 1.0, 1.1 or ECO 2 copies with
+  deep-list copies was not. The model self-test of the patched copy was not run; it
   would reject the header of the new run's generated case files.
 
 ## Use
 
 The project needs the installed `signoff` command (the sign-off, configured in
 `signoff/hbu.toml` for release 1.0, `signoff/hbu_eco1.toml` for ECO 1,
-`signoff/hbu_eco2.toml` for ECO 2, `signoff/hbu_1200.toml` for speed grade 1200, `signoff/hbu_compact.toml`
+`signoff/hbu_eco2.toml` for ECO 2, `signoff/hbu_eco3.toml` for ECO 3, `signoff/hbu_1200.toml` for speed grade 1200, `signoff/hbu_compact.toml`
 for the compact derivative, `signoff/hbu_compact_lp.toml` for the
 low-power derivative and `signoff/hbu_deep.toml` for the deep-list
 derivative),
@@ -505,9 +586,10 @@ derivative. For the deep-list derivative it runs `lock`, `design` and the
 twelve runs of its `bench`, its flow through placement with `signoff run
 --early`, equivalence of its placed netlist, its floorplan check (also on its
 bad floorplan), its feed points and the check that its pins are those of
-release 1.0. For ECO 2 it runs `lock` and `design`, the stage on ECO 1's
-routed layout (which builds release 1.0 to its final layout and ECO 1 first)
-and the stage's faulty settings, each of which must stop it. The synthesis
+release 1.0; its flow reads the slew rule. For ECO 2 it runs `lock` and
+`design`, the stage on ECO 1's routed layout (which builds release 1.0 to its
+final layout and ECO 1 first) and the stage's faulty settings, each of which
+must stop it, and for ECO 3 the same on ECO 2's routed layout. The synthesis
 of both derivatives reads a dump of the ports on the workload run, which CI
 writes first.
 
@@ -519,17 +601,23 @@ off, then runs the ECO 2 script `eco/eco2.tcl` on the routed database of ECO
 1, after comparing its list of pins with the SRAM hold check of ECO 1 on
 sign-off's extraction, proves it equal to the patched RTL, runs the stage's
 faulty settings and the DRC of the areas of the change, and signs it off,
-and then builds speed grade 1200 and the compact derivative from the same
+then runs the ECO 3 script `eco/eco3.tcl` on the routed database of ECO 2,
+after comparing its pins with the SRAM input slew check of ECO 2, with the
+same checks and the table of its touched pins on both extractions, and signs
+it off, and then builds speed grade 1200 and the compact derivative from the same
 patched copy in `build/g1200` and `build/compact` and signs them off, and the
 low-power derivative from a copy with the patches of 1.4 in
 `build/compact_lp`, and the deep-list derivative from a copy of that with the
-patches of 1.5 in `build/deep` (about 170 minutes in all, up to 36 GB of
+patches of 1.5 in `build/deep` (about 200 minutes in all, up to 36 GB of
 memory). After each sign-off it runs the project's own checks of that final
 netlist (scan shift through every chain, four-state reset, the one-cycle
-accumulate loop, SLVT share, and for ECO 2, the grade and the derivatives
-the hold margin at the SRAM pins), and shows that each rejects its faulty
-input. Sign-off's reports go to `build/signoff/hbu`,
-`build/signoff/hbu_eco1`, `build/signoff/hbu_eco2`, `build/signoff/hbu_1200`,
+accumulate loop, SLVT share, the slew at every SRAM input against the
+macros' range, with the rule read back on `hbu_eco3` and `hbu_deep`, and for
+ECO 2, ECO 3, the grade and the derivatives the hold margin at the SRAM
+pins), and shows that each rejects its faulty input; a check that fails on a
+level with a row `LEVEL/CHECK` of its own in `tb/pending` counts as a listed
+miss. Sign-off's reports go to `build/signoff/hbu`,
+`build/signoff/hbu_eco1`, `build/signoff/hbu_eco2`, `build/signoff/hbu_eco3`, `build/signoff/hbu_1200`,
 `build/signoff/hbu_compact`, `build/signoff/hbu_compact_lp` and
 `build/signoff/hbu_deep`; for the two derivatives the slew table of the macro
 clock pins and the power by group, unit and clock gate follow (`make
@@ -543,7 +631,10 @@ Other targets are `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 faulty settings), `eco2-change-drc` and `eco2-change-drc-bad` (DRC of the
 areas of the change), `eco2-pins` and `eco2-pins-check` (the pins to fix, from
 the SRAM hold check of ECO 1 on sign-off's extraction), `eco2-sram-hold`
-(an attempt judged on sign-off's extraction of its layout), `power-sources`, `worst-paths`, `equivalence`, `early`, `leakage` (leakage by
+(an attempt judged on sign-off's extraction of its layout), `eco3`,
+`eco3-gds`, `eco3-picture`, `eco3-equivalence`, `eco3-bad`, `eco3-change-drc`,
+`eco3-pins-check`, `eco3-sram-hold` and `eco3-pin-table` (the same for ECO 3),
+`macro-input-slew` (the SRAM input slew check), `power-sources`, `worst-paths`, `equivalence`, `early`, `leakage` (leakage by
 Vt at TT and SS) and `clean`. Any of them runs on the grade as
 `make g1200-TARGET`, on the derivative as `make compact-TARGET` and on the
 low-power derivative as `make lp-TARGET` and on the deep-list derivative as
@@ -570,34 +661,37 @@ derivative into `build/views-compact`, with the trial route of two abutted
 copies, and `make lp-handoff` those of the low-power derivative into
 `build/views-compact-lp`, with the abstract's pins held to the compact
 abstract, and `make deep-handoff` those of the deep-list derivative into
-`build/views-deep`, with the abstract's pins held to release 1.0's abstract,
-and `make eco2-handoff` those of ECO 2 into `build/views-eco2`, with the
-abstract held to release 1.1's byte for byte. `make mixed-rows` times flat
-the link between abutted copies of two levels, ECO 2 beside the deep-list
-derivative and the compact beside the low-power derivative, in both orders,
+`build/views-deep`, with the abstract held to release 1.0's byte for byte,
+and `make eco2-handoff` and `make eco3-handoff` those of ECO 2 and ECO 3
+into `build/views-eco2` and `build/views-eco3`, with the abstract held to
+release 1.1's byte for byte. `make mixed-rows` times flat the link between
+abutted copies of two levels, ECO 3 beside the deep-list derivative and the
+compact beside the low-power derivative, in both orders,
 and `make mixed-rows-bad` shows that it rejects a planted load.
 `make release` runs `make signoff` with the release bars of the sign-off
-command, then builds and checks the views of both ECOs, of the grade and of
-the three derivatives, times the mixed rows, gives the leakage of the six,
+command, then builds and checks the views of the three ECOs, of the grade
+and of the three derivatives, times the mixed rows, gives the leakage of the
+seven,
 and logs all of it to `build/release.log`. `doc/integration.rst` gives the
 integration notes, Section 10 for the grade, Section 11 for the compact
 derivative, Section 12 for the low-power derivative, Section 13 for the
-deep-list derivative and Section 14 for ECO 2.
+deep-list derivative, Section 14 for ECO 2 and Section 15 for ECO 3 and the
+SRAM input slew of every level.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
-| `eco/` | patches of release 1.1 (0001 to 0005), of the low-power derivative (0006 to 0008) and of the deep-list derivative (0009 to 0013), the scripts of ECO 1 and ECO 2, the pins of ECO 2, the picture script |
+| `eco/` | patches of release 1.1 (0001 to 0005), of the low-power derivative (0006 to 0008) and of the deep-list derivative (0009 to 0013), the scripts of ECO 1, ECO 2 and ECO 3, the pins of ECO 2, the picture script |
 | `model/` | bit-exact reference model, test case generator, saturation bounds |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
-| `tb/` | self-checking top-level testbench of release 1.0, and the list of pending items (empty) |
+| `tb/` | self-checking top-level testbench of release 1.0, and the list of pending items (three rows of the project's own: the SRAM input slew of `hbu`, `hbu_eco1` and `hbu_eco2`) |
 | `tests/` | generated cases, unit benches, model self-test, faulty inputs of the own checks, the port dump of the workload run |
-| `constraints/` | SDC of modes `func` and `shift`, and the functional SDC of speed grade 1200 |
+| `constraints/` | SDC of modes `func` and `shift`, the functional SDC of speed grade 1200, and the slew rule of `hbu_eco3` and `hbu_deep` |
 | `flow/` | floorplan, pins, power grid, scan, spares, placement, decaps, routing, pictures and views |
 | `scripts/` | floorplan check, own checks of the final netlist, view checks, feed points, hand-off, ECO, mixed-row and CI targets |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of 1.0, ECO 1, ECO 2, speed grade 1200, the compact, low-power and deep-list derivatives, locked limits, IR feed points |
+| `signoff/` | sign-off configurations of 1.0, ECO 1, ECO 2, ECO 3, speed grade 1200, the compact, low-power and deep-list derivatives, locked limits, IR feed points |
 | `runs/` | table and records of the runs |
