@@ -521,9 +521,10 @@ Open, or resting on estimates:
   of two abutted copies was not run again, since the abstract equals the
   compact one.
 - `make ci` runs its steps in six lanes side by side; on a clean clone of
-  commit `d51df3d` with an empty HOME it passed 39 of 39 steps in 12 minutes
-  48 seconds on 7 CPUs (8 to 14), while the other 8 ran the release run
-  (release 1.6: 36 steps in 7 minutes 34 seconds on 15 idle cores). The lanes
+  commit `e8c5f29` with an empty HOME it passed 39 of 39 steps in 7 minutes
+  57 seconds on the 15 cores of an idle machine, and on one of `d51df3d` in
+  12 minutes 48 seconds on 7 CPUs (8 to 14) while the other 8 ran the
+  release run (release 1.6: 36 steps in 7 minutes 34 seconds). The lanes
   share the CPUs by a table of measured step times in `scripts/ci.mk`, which
   must be kept up to date when steps change; a new step must go into the
   lane that owns its build folder. The times of ECO 3's two steps in that
