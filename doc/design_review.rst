@@ -173,14 +173,18 @@ given in the table below. The design was not changed for any of them.
        to them at its pins in every run.
      - every bench run, SRAM enable rule
    * - V-2
-     - A clock gate whose enable is held at 1 makes its register bank load in
-       cycles in which no reader samples it. Such mutants survived trial runs
-       of the mutant check before the testbench was complete.
+     - The enable of the ingress flit gate of the low-power and deep-list
+       derivatives held at 1 (mutants 110 and 111) makes its register load in
+       cycles in which no reader samples it.
      - minor
-     - No test at the ports or the macro pins can see it, because no port or
-       macro pin changes and only clock power rises. The gate is the kit's
-       cell, whose model the simulations take from the kit. The mutant check
-       of the signed-off RTL drew no such mutant.
+     - No test at the ports or the macro pins can see it, because that
+       register reaches the decode only together with the registered valid,
+       so no port or macro pin changes and only clock power rises. At the
+       other clock gates an enable stuck at 1 is a functional fault (with the
+       configuration register gate's enable at 1, a position write can load
+       ``TRIPLET_COUNT``), which stays in the mutant and test fault lists.
+       The gate is the kit's cell, whose model the simulations take from the
+       kit.
      - none
    * - V-3
      - With 16-bit displacements no input reaches the saturation bounds of

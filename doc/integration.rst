@@ -103,7 +103,7 @@ which must meet the budgets of Section 4.1.
 Every unit of a row must receive the same reset. The releases of two
 neighbours may differ by at most 8 cycles, and ``rst_n`` must stay low for at
 least 16 cycles. Both rules are derived in *HBU specification*, Section 3.2,
-and a unit reset alone leaves its row short of credits (Section 3.4 of that
+and a unit reset alone can leave its row short of credits (Section 3.4 of that
 document).
 
 Each copy's ``unit_id`` is tied to a constant at the top. The value must be

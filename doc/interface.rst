@@ -230,8 +230,8 @@ write of 1 into bit 0 of CONTROL.
    * - Register write after the start command, in flit order
      - Taken by that step or by the next one, and which of the two is free.
    * - Register write during COMPUTE or DRAIN
-     - Taken at the next step. The running step keeps the values sampled when
-       it entered COMPUTE.
+     - Taken by the first step that enters COMPUTE at a later edge than the
+       write, the step of a held start included.
    * - Write of CONTROL with bit 0 equal to 0
      - No effect.
    * - Configuration flit to an address outside the map
@@ -239,8 +239,8 @@ write of 1 into bit 0 of CONTROL.
    * - TRIPLET_COUNT above 512, BEAD_COUNT above 256
      - Act as 512 and 256.
    * - TRIPLET_COUNT equal to 0
-     - The step issues no triplet and drains at once. The force flits carry
-       zero.
+     - The step issues no triplet and drains at once. COMPUTE lasts two
+       cycles (*d* = *a* + 2). The force flits carry zero.
    * - BEAD_COUNT equal to 0
      - The step sends its status flit and no force flit.
    * - Triplet with a bead index at or beyond BEAD_COUNT
@@ -333,7 +333,8 @@ is a register write or its memory is free. Local flits are applied in arrival
 order, at most one per edge, and a memory write waits for a cycle in which its
 memory is free. A flit that waits behind another is applied at the edge after
 it, under the same condition. CLEAR ends at the edge of its 256th write of
-each accumulator bank (edge *c*). A start held pending begins the step in the
+each accumulator bank (edge *c*). CLEAR writes word 0 at edge *r* + 1, so
+*c* = *r* + 256. A start held pending begins the step in the
 first cycle of IDLE, so a start held in CLEAR makes the cycle that ends at edge
 *c* + 2 the first of COMPUTE. Every memory is free in CLEAR, IDLE and DRAIN, and in the first
 and the last cycle of COMPUTE. A start flit sampled at edge *n* on an empty
@@ -343,7 +344,10 @@ sets the flag, while one whose flit came at edge *n* - 1 is applied at edge
 *n* + 2 and does not. In the first cycle of DRAIN, which ends at edge *d* + 1,
 the drain reads word 0 of the three accumulator banks. When the east port holds
 a credit and no pass-through flit waits, the first force flit of the step is
-sampled on ``east_flit`` at edge *d* + 5. The timing of a step does not depend
+sampled on ``east_flit`` at edge *d* + 5. With *s* the edge at which the
+status flit is sampled on ``east_flit``, DRAIN ends at edge *s* - 1, so a start
+held in DRAIN makes the cycle that ends at edge *s* + 1 the first of COMPUTE.
+The timing of a step does not depend
 on local writes during COMPUTE, because a write waits for its memory and the
 sequencer never waits for a write.
 

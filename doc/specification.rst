@@ -190,8 +190,9 @@ the following effects.
   Section 3.3). Each drop removes one surplus credit. At most 8 flits are
   therefore dropped after one such reset, and the west link then runs normally.
 * U's east credit counter restarts at 0 and gains only the credits that the
-  east neighbour returns for flits sent before the reset. The east link is
-  left with fewer than 8 credits until the row is reset. With no credit left,
+  east neighbour returns after the reset, so the east link has fewer than 8
+  credits until the row is reset unless that neighbour then held 8 of U's
+  flits. With no credit left,
   U sends nothing east, its pass-through queue fills, and the traffic west of U
   stops.
 
@@ -1719,11 +1720,12 @@ Address          Target           Data
                                   ``LIST_DEEP`` set only
 ===============  ===============  =============================================
 
-``TRIPLET_COUNT`` holds bits [11:0] of its data. On entering COMPUTE the unit
+``TRIPLET_COUNT`` holds bits [11:0] of its data in either setting of
+``LIST_DEEP``. On entering COMPUTE the unit
 samples ``LIST_DEEP`` with the other registers, and the step issues
 min(``TRIPLET_COUNT``, 2,048) triplets with it set, or min(bits [9:0], 512)
 with it clear. ``PARITY_INJECT`` applies to the next topology write through
-either range and clears in the cycle that write is stored in its bank. A
+either range in either setting of ``LIST_DEEP`` and clears in the cycle that write is stored in its bank. A
 second write to it before then replaces the value, and reset clears it, so
 software and the testbench can plant an error without reaching into a
 macro.

@@ -481,8 +481,12 @@ Open, or resting on estimates:
   powers, v, W1, W2 and the gradients cannot be reached with 16-bit
   displacements. They are kept as specified and listed with their largest
   values in `doc/specification.rst`, Section 7.2.
-- A clock gate enable held at 1 costs only power and cannot be seen at the
-  ports or the macro pins (`doc/design_review.rst`, V-2).
+- The enable of the ingress flit gate of the low-power and deep-list
+  derivatives held at 1 (mutants 110 and 111) costs only power and cannot be
+  seen at the ports or the macro pins, since its register reaches the decode
+  only together with the registered valid. At the other clock gates an enable
+  stuck at 1 is a functional fault, which stays in the mutant and test fault
+  lists (`doc/design_review.rst`, V-2).
 - The timing models carry no derate on their clock-to-output arcs. The top
   must derate the model cells, as `doc/integration.rst` says.
 - `tests/model/test_model.py` of release 1.0 stops on the folders of faulty
