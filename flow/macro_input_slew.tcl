@@ -51,6 +51,8 @@ read_spef $spef
 # ------------------------------------------------------------------------------
 # The timer's limit on the most critical pin, in the constraints' unit (ps)
 set faults {}
+# Items that failed, as the report's MISS lines give them: item, figure, unit
+set misses {}
 if {[llength $rules]} {
     set rule_limit [format %.3f [sta::max_slew_check_limit]]
     set rule_over  [sta::max_slew_violation_count]
@@ -58,11 +60,14 @@ if {[llength $rules]} {
                        [join $rules {, }] $rule_limit $rule_over]
     if {$rule_limit < 1.0} {
         lappend faults "slew rule read back as $rule_limit ps, under 1 ps: a limit in nanoseconds"
+        lappend misses [list slew-rule-limit $rule_limit ps]
     } elseif {$rule_limit > $limit} {
         lappend faults "slew rule read back as $rule_limit ps, over the $limit ps of the macros' range"
+        lappend misses [list slew-rule-limit $rule_limit ps]
     }
     if {$rule_over} {
         lappend faults "$rule_over pins over the slew rule of $rule_limit ps"
+        lappend misses [list slew-rule-pins $rule_over pins]
     }
 } else {
     set rule_line "no slew rule read (the level is laid out without it)"
@@ -94,6 +99,7 @@ foreach row [lsort -real -decreasing -index 0 $rows] {
     lassign $row slew name driver
     if {$slew > $limit} {
         incr over
+        lappend misses [list $name [format %.1f $slew] ps]
     }
     if {$slew > $limit || [incr listed] <= 10} {
         puts $out [format "%-32s %-22s %9.1f" $name $driver $slew]
@@ -104,6 +110,12 @@ puts $out $rule_line
 foreach fault $faults {
     puts $out "FAIL  $fault"
 }
+# Closing lines, written only when every pin has been read (scripts/own_report.py)
+foreach miss $misses {
+    puts $out [format "MISS  %s %s %s" {*}$miss]
+}
+puts $out [format "END  check-macro-input-slew %s %d misses" \
+               [expr {[llength $misses] ? "FAIL" : "PASS"}] [llength $misses]]
 close $out
 if {$over} {
     lappend faults "$over SRAM input pins over $limit ps at SS"

@@ -12,6 +12,7 @@ import re
 import shutil
 import subprocess
 import sys
+from own_report import closing
 
 BANKS = 3
 SUM_BITS = 3 * 40
@@ -169,6 +170,7 @@ def main():
         figure = f"worst slack {min(worst_slacks):.1f} ps, " if worst_slacks else ""
         lines.append(f"{verdict}  {'accumulate loop':26} {figure}{args.netlist} with {args.spef}"
                      + (f", {len(failures)} failed" if failures else ""))
+        lines.extend(closing("check-accumulate-loop", failures))
         text = "\n".join(lines) + "\n"
         print(text, end="")
         with open(args.report, "w") as report_file:

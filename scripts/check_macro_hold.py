@@ -9,6 +9,7 @@ import re
 import sys
 
 from check_accumulate_loop import check_extraction, run_timer
+from own_report import closing
 
 HOLD_BAR_PS = 10.0
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_macro_hold.tcl")
@@ -76,6 +77,7 @@ def main():
         figure = f"worst {worst[0]:+.1f} ps at {worst[1]}, " if worst else ""
         lines.append(f"{verdict}  {'macro hold':26} level {args.level}, bar {bar} at FF: {figure}"
                      f"{args.netlist} with {args.spef}" + (f", {len(failures)} failed" if failures else ""))
+        lines.extend(closing("check-macro-hold", failures))
         text = "\n".join(lines) + "\n"
         print(text, end="")
         with open(args.report, "w") as report_file:

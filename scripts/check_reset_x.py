@@ -8,6 +8,7 @@ import os
 import sys
 
 from check_scan_shift import PHYSICAL, base_cell, read_models, read_netlist, write_simulation_netlist
+from own_report import closing
 
 CONTROL_OUTPUTS = ("east_valid", "west_credit", "scan_out")
 
@@ -114,6 +115,7 @@ def judge(args):
     verdict = "FAIL" if failures else "PASS"
     lines.append(f"{verdict}  reset x        {netlist}: four-state run from an unknown state, "
                  f"{args.settle} cycles to settle after reset" + (f", {len(failures)} failed" if failures else ""))
+    lines.extend(closing("check-reset-x", failures))
     text = "\n".join(lines) + "\n"
     print(text, end="")
     with open(args.report, "w") as report_file:

@@ -9,6 +9,7 @@ import os
 import random
 import re
 import sys
+from own_report import closing
 
 CHAINS = 16
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
@@ -377,6 +378,7 @@ def judge(args):
     lines.append(f"{verdict}  scan shift     {state.get('netlist', '')}: "
                  f"{state.get('reached', 0)} scan flops on {CHAINS} chains"
                  + (f", {len(failures)} failed" if failures else ""))
+    lines.extend(closing("check-scan-shift", failures))
     text = "\n".join(lines) + "\n"
     print(text, end="")
     with open(args.report, "w") as report_file:

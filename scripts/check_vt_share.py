@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+from own_report import closing
 
 SLVT_LIMIT_PCT = 25.0
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
@@ -74,6 +75,12 @@ def main():
         lines.append(f"INFO  flavours       {table}")
         lines.append(f"INFO  not counted    {macros} macros, {physical} fill, tap and decap cells")
     lines.append(f"{'PASS' if passed else 'FAIL'}  vt share       {figure}{args.netlist}")
+    misses = []
+    if counts is None or unknown or total == 0:
+        misses.append("netlist")
+    elif not passed:
+        misses.append(("slvt share", f"{share:.1f}", "%"))
+    lines.extend(closing("check-vt-share", misses))
 
     text = "\n".join(lines) + "\n"
     print(text, end="")

@@ -15,7 +15,7 @@ CI_LANES := hbu bench g1200 compact lp deep
 CI_LANE_hbu     := eco-signoff-bench place equivalence early check-floorplan check-floorplan-bad \
                    check-power-sources eco2-signoff-function eco2 eco2-bad eco3-signoff-function eco3 \
                    eco3-bad
-CI_LANE_bench   := signoff-bench
+CI_LANE_bench   := signoff-bench listed-miss-cases
 CI_LANE_g1200   := g1200-signoff-function g1200-early g1200-equivalence g1200-check-floorplan \
                    g1200-check-power-sources
 CI_LANE_compact := compact-signoff-function compact-early compact-equivalence compact-check-floorplan \

@@ -29,36 +29,44 @@ OWN_CHECKS := check-scan-shift check-reset-x check-accumulate-loop check-vt-shar
 OWN_LEVEL ?= $(notdir $(SIGNOFF_OUT))
 
 # A check that fails on a level stands in tb/pending as a row of the
-# project's own, keyed LEVEL/CHECK with its figure; own-checks then counts it
-# as a listed miss. A listed check that passes fails, since its row must go.
+# project's own, keyed LEVEL/CHECK, that names the items it fails on and
+# their bound:
+#     LEVEL/CHECK  misses ITEM, ITEM, ... [at most|at least FIGURE UNIT]: reason
+# Each check ends its report with a MISS line for every item that failed and
+# an END line (scripts/own_report.py). After each check, scripts/listed_miss.py
+# gives its outcome: a listed miss only where the check ran to its end and
+# failed on exactly the row's items within its bound; every other failure,
+# and a listed check that passes, fails.
 OWN_PENDING := tb/pending
+# Report of each check: $(OWN)/NAME.txt for check-NAME, '-' as '_'
+own_report = $(OWN)/$$(echo $$$(1) | sed 's/^check-//; s/-/_/g').txt
+LISTED_MISS = python3 scripts/listed_miss.py --level $(OWN_LEVEL)
 
 .PHONY: worst-paths own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
-        check-macro-hold check-macro-hold-bad
+        check-macro-hold check-macro-hold-bad listed-miss-bad
 
 $(OWN):
 	mkdir -p $@
 
 # Every check runs, also after a failure, so one run shows all that fails.
+# A report left by an earlier run is removed first.
 own-checks:
 	@passed=0; failed=0; listed=0; \
 	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
-	    row=$$(grep -E "^$(OWN_LEVEL)/$$check[[:space:]]" $(OWN_PENDING) || true); \
-	    if $(MAKE) --no-print-directory $$check; then \
-	        if [ -n "$$row" ]; then echo "listed in $(OWN_PENDING), but passes: $$row"; failed=$$((failed + 1)); \
-	        else passed=$$((passed + 1)); fi; \
-	    elif [ -n "$$row" ]; then echo "listed miss: $$row"; listed=$$((listed + 1)); \
-	    else failed=$$((failed + 1)); fi; \
+	    report=$(call own_report,check); rm -f $$report; \
+	    $(MAKE) --no-print-directory $$check; status=$$?; \
+	    $(LISTED_MISS) --check $$check --status $$status --report $$report --pending $(OWN_PENDING); \
+	    case $$? in 0) passed=$$((passed + 1));; 3) listed=$$((listed + 1));; *) failed=$$((failed + 1));; esac; \
 	done; \
 	echo "own checks of $(OWN_LEVEL): $$passed passed, $$listed listed misses, $$failed failed"; \
 	test $$failed -eq 0
 
 # Each check must fail on its faulty input, with every line that the case's
-# expected.txt names.
+# expected.txt names, and so must the listing of a miss (listed-miss-bad).
 own-checks-bad:
 	@caught=0; missed=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) listed-miss; do \
 	    echo "==== $$check-bad"; \
 	    if $(MAKE) --no-print-directory $$check-bad; then caught=$$((caught + 1)); \
 	    else missed=$$((missed + 1)); fi; \
@@ -218,6 +226,55 @@ check-macro-input-slew-bad: | $(OWN)
 	@$(call expect_failure,( $(call macro_input_slew,$(SIGNOFF_SPEF),$(SLEW_RULE_BAD)/hbu_slew.sdc,$\
 	    $(OWN)/macro_input_slew_bad/rule.txt) ) > /dev/null,$(OWN)/macro_input_slew_bad/rule.txt,$\
 	    $(SLEW_RULE_BAD)/expected.txt)
+
+# ------------------------------------------------------------------------------
+# Listing of a miss
+# ------------------------------------------------------------------------------
+# Faulty inputs of the SRAM input slew check judged as own-checks judges it,
+# against the level's row in tb/pending, or on a level without one against
+# the case's row of the same form (the three we_in pins at most 255.8 ps).
+# Each must fail: a 300 fF load planted at another SRAM input, no sign-off
+# SS parasitics, and, on a level with its own row, 300 fF at a we_in pin,
+# which takes the three pins past the row's figure.
+LISTING_BAD := tests/cases/listed_miss_bad
+LISTING_OUT  = $(OWN)/listed_miss_bad
+LISTING_ROW  = $(shell grep -E '^$(OWN_LEVEL)/check-macro-input-slew[[:space:]]' $(OWN_PENDING))
+LISTING_PENDING = $(if $(LISTING_ROW),$(OWN_PENDING),$(LISTING_OUT)/pending)
+# $(1) case, $(2) SS parasitics
+define listing_case
+rm -f $(LISTING_OUT)/$(1)/macro_input_slew.txt; \
+$(MAKE) --no-print-directory check-macro-input-slew SIGNOFF_SPEF=$(2) OWN=$(LISTING_OUT)/$(1) \
+    > $(LISTING_OUT)/$(1).log 2>&1; status=$$?; \
+$(LISTED_MISS) --check check-macro-input-slew --status $$status \
+    --report $(LISTING_OUT)/$(1)/macro_input_slew.txt --pending $(LISTING_PENDING) \
+    --verdict $(LISTING_OUT)/$(1).txt
+endef
+
+listed-miss-bad: | $(OWN)
+	test -f $(SIGNOFF_SPEF) || { echo "no $(SIGNOFF_SPEF)"; exit 1; }
+	mkdir -p $(LISTING_OUT)/load $(LISTING_OUT)/no_spef $(LISTING_OUT)/we_in
+	sed 's|^LEVEL/|$(OWN_LEVEL)/|' $(LISTING_BAD)/pending > $(LISTING_OUT)/pending
+	@echo "row: $(if $(LISTING_ROW),$(OWN_PENDING),$(LISTING_BAD)/pending) for $(OWN_LEVEL)"
+	python3 $(SLEW_BAD)/plant_load.py $(SIGNOFF_SPEF) $(LISTING_OUT)/load/SS.spef \
+	    --pin 'u_pos1.u_macro/wd_in[5]' --load-ff 300
+	@$(call expect_failure,$(call listing_case,load,$(LISTING_OUT)/load/SS.spef),$\
+	    $(LISTING_OUT)/load.txt,$(LISTING_BAD)/expected_load.txt)
+	@$(call expect_failure,$(call listing_case,no_spef,$(LISTING_OUT)/no_spef/SS.spef),$\
+	    $(LISTING_OUT)/no_spef.txt,$(LISTING_BAD)/expected_no_spef.txt)
+ifneq ($(LISTING_ROW),)
+	python3 $(SLEW_BAD)/plant_load.py $(SIGNOFF_SPEF) $(LISTING_OUT)/we_in/SS.spef \
+	    --pin 'u_pos0.u_macro/we_in' --load-ff 300
+	@$(call expect_failure,$(call listing_case,we_in,$(LISTING_OUT)/we_in/SS.spef),$\
+	    $(LISTING_OUT)/we_in.txt,$(LISTING_BAD)/expected_we_in.txt)
+else
+	@echo "$(OWN_LEVEL) has no row in $(OWN_PENDING): the case of its listed pins past their figure is not run"
+endif
+
+# The listing itself on made-up reports and rows, without a layout: each case
+# must give its outcome, and every changed row or report must fail.
+.PHONY: listed-miss-cases
+listed-miss-cases:
+	python3 tests/listed_miss/run_cases.py
 
 # ------------------------------------------------------------------------------
 # Worst endpoints for the run record
