@@ -2006,8 +2006,13 @@ design over it. Its faulty inputs are 300 fF planted at one SRAM input in
 the parasitics, and the rule written as 0.227. On ``hbu``, ``hbu_eco1`` and
 ``hbu_eco2`` it fails on the three ``we_in`` pins; those three levels are kept
 as released and stay open on it, each with a row of the project's own in
-``tb/pending`` (key ``LEVEL/check-macro-input-slew``, with its figure), which
-the own checks count as a listed miss.
+``tb/pending`` (key ``LEVEL/check-macro-input-slew``) that names the three
+pins and the figure they stay within. The own checks count a failure of a
+listed check as a listed miss only when the check ran to its end and failed
+on exactly the items of its row, within the row's figure; any other failure
+fails, and so does a listed check that passes. The faulty inputs of that
+listing are 300 fF at another SRAM input, no sign-off parasitics, and on a
+level with its own row 300 fF at a ``we_in`` pin.
 
 23.2  ECO 3
 -----------

@@ -112,7 +112,8 @@ check:** the write enable of their three position copies reaches `we_in`
 with 255.1 to 255.8 ps at SS on sign-off's extraction, over the 227 ps to
 which the macros' tables are characterized. The three levels are kept as
 released, each stands in `tb/pending` with a row of the project's own
-(`hbu/check-macro-input-slew` and so on, with its figure), and sign-off
+(`hbu/check-macro-input-slew` and so on, naming the three pins and their
+figure), and sign-off
 itself, which does not apply the macros' limit to their inputs, passes
 them. A slot of release 1.0 or 1.1 takes `hbu_eco3`.
 
@@ -619,9 +620,12 @@ netlist (scan shift through every chain, four-state reset, the one-cycle
 accumulate loop, SLVT share, the slew at every SRAM input against the
 macros' range, with the rule read back on `hbu_eco3` and `hbu_deep`, and for
 ECO 2, ECO 3, the grade and the derivatives the hold margin at the SRAM
-pins), and shows that each rejects its faulty input; a check that fails on a
-level with a row `LEVEL/CHECK` of its own in `tb/pending` counts as a listed
-miss. Sign-off's reports go to `build/signoff/hbu`,
+pins), and shows that each rejects its faulty input. A check that fails on a level
+counts as a listed miss only where a row `LEVEL/CHECK` of the project's own in
+`tb/pending` names exactly the items that its report fails on, within the
+row's figure, and the report ran to its end (`scripts/listed_miss.py`); any
+other failure fails, and the listing's own faulty inputs (`listed-miss-bad`)
+must fail on every level. Sign-off's reports go to `build/signoff/hbu`,
 `build/signoff/hbu_eco1`, `build/signoff/hbu_eco2`, `build/signoff/hbu_eco3`, `build/signoff/hbu_1200`,
 `build/signoff/hbu_compact`, `build/signoff/hbu_compact_lp` and
 `build/signoff/hbu_deep`; for the two derivatives the slew table of the macro
