@@ -37,6 +37,7 @@ Run   Stage reached               Commit       WNS (ps)  TNS (ps)  Hold      Ove
 22    ECO 3 on ECO 2, sign-off    ``c64e46f``  +20.1     0         +6.8      0         0      51,667      8,080.3
 22    deep list under the rule    ``2782ff1``  +34.4     0         +9.1      0         0      54,967      8,349.6
 23    release 1.7                 ``8a38f7f``  +20.1     0         +6.8      0         0      51,667      8,080.3
+24    own listing, make signoff   ``5b41521``  +20.1     0         +6.3      0         0      51,667      8,080.3
 ====  ==========================  ===========  ========  ========  ========  ========  =====  ==========  ========
 
 Runs 10 and 11 are ECO 1, whose figures are those of its configuration
@@ -50,7 +51,9 @@ runs 11 and 13. Runs 16 and 17 give the figures of the low-power derivative
 (``hbu_deep``), and runs 20 and 21 those of ECO 2 (``hbu_eco2``). Run 22
 gives those of ECO 3 (``hbu_eco3``) and of the deep-list derivative laid out
 again under the slew rule, in two rows, and run 23 signs off all eight
-levels, its row giving the figures of ECO 3; each
+levels, its row giving the figures of ECO 3. Run 24 signs off all eight
+levels again without ``--release`` after the change of the own checks'
+listing of misses, its row giving the figures of ``hbu``; each
 release run signs off the earlier levels again with their earlier figures. Area is the standard-cell area
 in um2. Hold of run 2 is taken with an ideal clock before any hold repair.
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout,
@@ -82,3 +85,4 @@ Records:
 * ``21-release-1.6.rst``: release run of 1.6, SIGNOFF PASS of all seven levels with ``--release``, views of both ECOs, the grade and the three derivatives, mixed rows, SRAM input slew of every level
 * ``22-eco3.rst``: ECO 3 on spare cells, the write enable of the position copies within the macros' slew range, every touched pin on both extractions, DRC of the change, SIGNOFF PASS of ``hbu_eco3``; the deep-list derivative laid out again under the slew rule, before and after, SIGNOFF PASS of ``hbu_deep``
 * ``23-release-1.7.rst``: release run of 1.7, SIGNOFF PASS of all eight levels with ``--release``, the SRAM input slew check of every level with the three kept levels as listed misses, views of the three ECOs, the grade and the three derivatives, mixed rows, leakage, drop at the 48 bump offsets of the deep-list derivative
+* ``24-own-listing.rst``: listing of the own checks' misses, before and after the change, make signoff of all eight levels with the own checks and their faulty inputs, SIGNOFF PASS of all eight

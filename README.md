@@ -160,8 +160,16 @@ row 2, the worst offset of its layout of release 1.5 (0.800% on VSS on the new
 layout); the worst of the new layout is copy 4 of row 3 at 1.047% on VDD, and
 from commit `d51df3d` on the configuration signs that one off. The figures of
 the earlier levels equal those of their own release runs. The commits after
-`8a38f7f` change the documents, that feed point file and its comment, and
-the figures in the text of the three rows of `tb/pending`.
+`8a38f7f` change the documents, that feed point file and its comment, the
+rows of `tb/pending` and the own checks' listing of misses, which takes a
+failure as a listed miss only where the check ran to its end and failed on
+exactly the items of its row within the row's figure. `make signoff` on a
+clean checkout of commit `5b41521` (run 24, `runs/24-own-listing.rst`, 153
+minutes, without `--release`) rebuilt all eight final DEFs as above, printed
+SIGNOFF PASS for all eight levels, gave the own checks as above and
+the deep-list derivative's drop of 1.047% with the feed points of copy 4 of
+row 3, and caught every faulty input of the own checks, the listing's among
+them, and every faulty setting of ECO 2 and ECO 3.
 
 The targets of ECO 3 are given in the table below, beside the figures of
 ECO 2 (`hbu_eco2`) where they differ, both from the release run of 1.7
@@ -529,7 +537,9 @@ Open, or resting on estimates:
   commit `e8c5f29` with an empty HOME it passed 39 of 39 steps in 7 minutes
   57 seconds on the 15 cores of an idle machine, and on one of `d51df3d` in
   12 minutes 48 seconds on 7 CPUs (8 to 14) while the other 8 ran the
-  release run (release 1.6: 36 steps in 7 minutes 34 seconds). The lanes
+  release run (release 1.6: 36 steps in 7 minutes 34 seconds). With the
+  listing cases added, a clean clone of `5b41521` passed 40 of 40 steps in
+  23 minutes 49 seconds on 3 CPUs (12 to 14) beside `make signoff`. The lanes
   share the CPUs by a table of measured step times in `scripts/ci.mk`, which
   must be kept up to date when steps change; a new step must go into the
   lane that owns its build folder. The times of ECO 3's two steps in that
@@ -595,7 +605,9 @@ bad floorplan), its feed points and the check that its pins are those of
 release 1.0; its flow reads the slew rule. For ECO 2 it runs `lock` and
 `design`, the stage on ECO 1's routed layout (which builds release 1.0 to its
 final layout and ECO 1 first) and the stage's faulty settings, each of which
-must stop it, and for ECO 3 the same on ECO 2's routed layout. The synthesis
+must stop it, and for ECO 3 the same on ECO 2's routed layout. It also runs
+the listing of the own checks' misses on 23 made-up reports and rows, each
+of which must give its outcome (`make listed-miss-cases`). The synthesis
 of both derivatives reads a dump of the ports on the workload run, which CI
 writes first.
 
