@@ -143,7 +143,10 @@ failure as an error and the stage goes on with the comparison.
 
 ``.ci/run`` on a clean clone of commit ``5b41521`` with an empty HOME passed
 40 of 40 steps, ``listed-miss-cases`` among them, in 23 minutes 49 seconds
-on three CPUs (12 to 14) beside the first half hour of this run. CI_IDLE
+on three CPUs (12 to 14) beside the first half hour of this run.
+On a clean clone of commit ``ab091e9``, which adds this record and the
+README's figures, it passed 40 of 40 steps in 7 minutes 5 seconds on the 15
+CPUs of the idle machine after this run.
 
 5  Not run
 ==========

@@ -539,7 +539,8 @@ Open, or resting on estimates:
   12 minutes 48 seconds on 7 CPUs (8 to 14) while the other 8 ran the
   release run (release 1.6: 36 steps in 7 minutes 34 seconds). With the
   listing cases added, a clean clone of `5b41521` passed 40 of 40 steps in
-  23 minutes 49 seconds on 3 CPUs (12 to 14) beside `make signoff`. The lanes
+  23 minutes 49 seconds on 3 CPUs (12 to 14) beside `make signoff`, and one
+  of `ab091e9` in 7 minutes 5 seconds on the 15 cores of an idle machine. The lanes
   share the CPUs by a table of measured step times in `scripts/ci.mk`, which
   must be kept up to date when steps change; a new step must go into the
   lane that owns its build folder. The times of ECO 3's two steps in that
