@@ -161,9 +161,7 @@ layout); the worst of the new layout is copy 4 of row 3 at 1.047% on VDD, and
 from commit `d51df3d` on the configuration signs that one off. The figures of
 the earlier levels equal those of their own release runs. The commits after
 `8a38f7f` change the documents, that feed point file and its comment, the
-rows of `tb/pending` and the own checks' listing of misses, which takes a
-failure as a listed miss only where the check ran to its end and failed on
-exactly the items of its row within the row's figure. `make signoff` on a
+rows of `tb/pending` and the own checks' listing of misses (Section Use). `make signoff` on a
 clean checkout of commit `5b41521` (run 24, `runs/24-own-listing.rst`, 153
 minutes, without `--release`) rebuilt all eight final DEFs as above, printed
 SIGNOFF PASS for all eight levels, gave the own checks as above and
